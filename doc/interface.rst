@@ -24,8 +24,8 @@ Tile ports
 ----------
 
 All tile ports are timed by ``core_clk``. Every output is driven by a register.
-Every input except ``px_hit``, ``px_phase`` and ``ev_ready`` is registered at
-the pin.
+Every input except ``px_hit``, ``px_phase``, ``ev_ready`` and the scan ports
+(``scan_en``, ``test_mode``, ``scan_in``) is registered at the pin.
 
 ============================ ====== ===== ==================================================
 Port                         Dir    Edge  Function
@@ -81,7 +81,8 @@ which all of these hold:
 * the sample's coarse time is below the frame's active ``WINDOW`` value.
 
 Taking a candidate clears the armed flag. The armed flag is not touched by a
-frame boundary or by rebinding. An unbound lane takes no candidate.
+frame boundary or by rebinding, and reset clears it. An unbound lane takes no
+candidate.
 
 In a frame that is not blanked, a candidate is queued when the lane's 4-entry
 queue has room, and is otherwise dropped and counted in the lane's drop
@@ -97,7 +98,9 @@ Frames, ranking and rebinding
 
 A frame-end marker is ``tb_frame`` sampled high at edge *m*, outside reset and
 while the tile is not ranking. A marker sampled while the tile is ranking
-(edges *m* + 1 to *m* + ``REBIND_CYCLES``) is ignored.
+(edges *m* + 1 to *m* + ``REBIND_CYCLES``) is ignored. The tile itself needs
+no other spacing between markers; the 256-cycle spacing is kept by the
+stripe.
 
 * The counting pass of a frame counts, for every unmasked pixel, the samples
   *t* with hit = 1 from the first sample of the frame up to sample *m* - 1.
@@ -136,7 +139,9 @@ next status as spanning a blanked frame.
 
 Each lane holds up to two pending statuses. If a frame closes while two are
 pending, its drop count is added (saturating) to the newer pending status,
-whose overrun bit is set, and no status is created for that frame. The stripe
+whose overrun bit is set, and no status is created for that frame. The merged
+status keeps its own parity, pixel and unbound fields, and its spans_blank bit
+is the OR of both. The stripe
 never lets this happen (see Frame markers and blanking); a tile alone does
 it only when its output is held off across three frame ends.
 
@@ -151,7 +156,9 @@ The tile offers one event per cycle on ``ev_valid``/``ev_data``. Lanes are
 served round-robin, so the order between lanes is free. The order within one
 lane is the order of its queue and statuses as given above. ``ev_ready`` drives
 the enable of the output register directly, so the tile can transfer one event
-at every edge at which ``ev_ready`` is high.
+at every edge at which ``ev_ready`` is high. While ``ev_ready`` is high and any
+lane holds an event, ``ev_valid`` is never low for more than 16 consecutive
+cycles.
 
 ========= ============ ===================================================
 Bits      Field        Meaning
@@ -258,9 +265,14 @@ marker word of frame *f* to the output, behind every event of frame *f*.
 
 When the stripe accepts the frame-end marker of frame *f*, it blanks frame
 *f* + 1 (``tb_blank`` = 1 to every tile) if the marker word of frame *f* - 1
-has not yet been written. A blanked frame owes no status, and its marker word
-is written right after the marker of the frame before it, with its blanked
-flag set. Together these rules give the following guarantees, which the bench
+has not yet been written. Frame 0 is never blanked, and the first marker after
+reset is accepted. A blanked frame owes no status, and its marker word is
+written once the frame has ended and the marker of the frame before it has
+been written, with its blanked flag set.
+
+The stripe keeps at most 8 frames whose marker words are unwritten. While 8
+are outstanding, a ``tb_frame`` is ignored and flagged like one that comes too
+early. Together these rules give the following guarantees, which the bench
 checks:
 
 * No event of frame *f* + 2 enters the output before the marker word of
@@ -297,7 +309,7 @@ Bits        Field                 Meaning
 [31]        valid                 0
 [30]        marker                1
 [15:0]      frame                 frame number, wrapping
-[47:32]     discarded_packets     configuration packets discarded since reset, wrapping
+[47:32]     discarded_packets     configuration packets discarded since the last core reset, wrapping
 [64]        ignored_marker        a ``tb_frame`` was ignored during this frame
 [65]        blanked               the frame was blanked
 all others  -                     0
@@ -323,9 +335,11 @@ Bits      Field        Meaning
 
 Data word *i* is written to address + *i*. The check word is the sum, modulo
 2^32, of the header and the data words. A word is a valid header when its
-sync field is 0xA5 and its length is 1 to 16.
+sync field is 0xA5, its length is 1 to 16 and address + length is at most
+0xFF, so that no data word lands on ``COMMIT``.
 
-The decoder buffers a whole packet and checks it before it issues any write.
+The configuration FIFO holds 8 words. The decoder buffers a whole packet and
+checks it before it issues any write.
 While hunting, it discards every word that is not a valid header. A packet
 whose check word does not match is discarded and counted, and the decoder
 hunts again from the word after the check word. A packet that passes is issued

@@ -1,0 +1,829 @@
+Budgie-TDCR specification
+=========================
+
+Budgie-TDCR is the pixel-to-converter router stripe of a stacked SPAD flash
+lidar sensor. It sits on the logic die under 1,024 macropixels of the sensor
+die and contains eight identical tiles in a row, each serving 128 of them. In
+each 1 ns core cycle a tile samples the hit flag and the 3-bit fine phase of
+all 128 pixels. During a frame it counts the hits of each pixel. At the end of
+the frame it ranks the pixels by count and binds the busiest ones, 16 in the
+planned size, through a pipelined crossbar to its converter lanes for the next
+frame. A lane stamps the first hit of each shot window with the coarse time
+and the fine phase, and the tile sends the stamped events to the stripe on a
+valid/ready link.
+
+The stripe merges the events of its eight tiles into a 128-bit output link
+that carries four events per 1.6 ns link cycle. It distributes the coarse time
+base and the frame-end marker to the tiles, writes a marker word into the
+output after the last event of each frame, and decodes configuration packets
+from a 32-bit downstream link into tile registers. Keep the :doc:`interface`
+at hand while you read, because the ports, registers and word formats are
+given there and not repeated here.
+
+Levels, clocks and modes
+------------------------
+
+These names are used by the sign-off limits and do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Definition
+   * - hardened level
+     - ``tile`` (module ``tdcr_tile``), eight instances of one hardened block
+   * - top level
+     - ``stripe`` (module ``tdcr_stripe``)
+   * - core clock
+     - ``core_clk``, 1.0 ns at both levels
+   * - link clock
+     - ``link_clk``, 1.6 ns, asynchronous to ``core_clk``, stripe only
+   * - resets
+     - ``core_rst_n`` and ``link_rst_n``, active low. They are asynchronous at
+       the stripe ports and synchronised inside. The tile's ``core_rst_n`` is
+       synchronous.
+   * - modes
+     - ``func``, and ``shift`` with every clock at 10 ns and ``scan_en`` and
+       ``test_mode`` held at 1
+   * - sizing parameter
+     - ``LANES``, the converter lanes per tile, planned 16 and accepted from 12
+       to 20. It is set only in the package. The value chosen at RTL freeze
+       is |TBD-lanes|.
+
+Registers have a synchronous reset or none, because the scan flip-flops of the
+kit have no asynchronous reset. Widths and counts in this document are for
+``LANES`` = 16.
+
+The targets come from the Budgie-TDCR requirements (Targets). The sign-off
+limits of each level hold those that sign-off measures, and the benches print
+the rest as figures (see Bench figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Value
+   * - ``core_clk``
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - ``link_clk``
+     - 625 MHz
+   * - scan shift
+     - 100 MHz on both clocks
+   * - corners
+     - SS and FF in both modes
+   * - setup uncertainty
+     - 30 ps on ``core_clk``, 50 ps on ``link_clk`` and in ``shift``
+   * - hold uncertainty
+     - 8 ps
+   * - SLVT cells
+     - at most 25% of cells
+   * - starting tile utilisation
+     - 52%
+   * - channels between tiles
+     - at most 12 um
+   * - static IR drop
+     - at most 3% per rail at 1.25 times the peak-load power, shared between
+       the levels
+   * - pixel port to lane capture
+     - 5 cycles, fixed
+   * - frame-end marker to new binding
+     - at most 48 cycles from the stripe port
+   * - output slot fill
+     - at least 98% while ``olink_ready`` is high in the sustained run
+
+The tile
+--------
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+Stage numbers count core cycles from the pixel port register (P0). The sample
+registered at P0 at edge *t* is called sample *t*. Its lane captures it at
+edge *t* + 5 whatever the binding and configuration, because range calibration
+assumes a constant offset between a hit and its capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 54
+
+   * - Stage
+     - Edge
+     - Unit
+     - Function
+   * - P0
+     - *t*
+     - pixel port
+     - registers ``px_hit`` and ``px_phase`` in a band under the north pins.
+       ``tb_coarse`` and ``tb_shot`` are registered at the south edge at the
+       same edge.
+   * - P1
+     - *t* + 1
+     - rate counters
+     - count the hits of unmasked pixels during the counting pass
+   * - P1
+     - *t* + 1
+     - crossbar group stage
+     - one-hot AND-OR select of a 4-bit pixel word (hit and phase) inside each
+       of 8 groups of 16 pixels, for each lane
+   * - P2 to P4
+     - *t* + 2 to *t* + 4
+     - crossbar reduction
+     - OR the group results in pairs, from 8 to 4 to 2 to 1, and carry the
+       words south with the pixel index that selected them
+   * - P5
+     - *t* + 5
+     - converter lanes
+     - shot window, capture of coarse time and fine phase, 4-entry event
+       queue, drop counter, pending statuses
+   * - after P5
+     -
+     - event merge
+     - round-robin over the lanes into the output register
+
+The coarse time, the shot strobe and a new-binding flag travel beside the
+pixel words from P0 to P5, and each lane sees the time base of the sample it
+captures. The ranker and the configuration registers work beside this
+pipeline. Clock gates (an ICG cell behind the ``tdcr_clock_gate`` wrapper)
+serve the counter bank, the ranker, the lane queues and the configuration
+registers.
+
+Shot windows and capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample with its shot strobe set opens a new shot window and arms the lanes.
+An armed lane takes the first sample of the window in which it is bound, its
+pixel's hit bit is 1 and the coarse time is below the active ``WINDOW``. It is
+then disarmed until the next shot. The sample it takes is queued with its
+pixel index and the 19-bit time of that sample (coarse time and fine phase).
+When the queue is full, the sample is dropped instead and the lane's drop
+counter counts it. A frame boundary or a rebinding leaves the armed flag as it
+is. The exact rule is in :doc:`interface` (Samples, shots and windows).
+
+Counting pass
+~~~~~~~~~~~~~
+
+The counting pass of a frame counts the hits of each unmasked pixel from the
+first sample of the frame up to the sample before the frame-end marker. The
+counters then hold their values for the ranker and are cleared for the first
+sample of the next frame. The samples taken while the ranker works are still
+routed and stamped under the old binding, in the old frame, but no counter
+counts them.
+
+Ranking
+~~~~~~~
+
+At an accepted frame-end marker the committed configuration becomes active and
+the ranker starts on the held counts with the new ``MASK`` and
+``BIND_THRESHOLD``. A pixel is a candidate when it is unmasked and its count
+is at least ``BIND_THRESHOLD``. When there are no more candidates than lanes,
+all of them are selected. Otherwise the ranker finds the ``LANES``-th largest
+candidate count by a radix select, one count bit at a time from the most
+significant. For each bit it counts the candidates that match the value found
+so far and have that bit set. It sets the bit when these, together with the
+candidates already known to lie above, reach ``LANES``. At two cycles a bit
+the ten bits take 20 cycles.
+
+The candidates above the value found are selected, and candidates equal to it
+are taken from the lowest pixel index up until ``LANES`` pixels are selected.
+A tie thus goes to the lower index. The selected pixels are then compacted
+into lanes 0, 1, 2 and upward in increasing pixel index. A lane left without a
+pixel is unbound for the frame and captures nothing. A masked pixel cannot be
+selected, whatever its count.
+
+The ranker runs the same schedule for any counts, and the new binding takes
+effect ``REBIND_CYCLES`` = 36 cycles after the marker. The select follows the
+10-bit count width and the compaction works on the 128-bit selection mask.
+Neither depends on ``LANES``, and the same 36 cycles hold for any size from 12
+to 20 lanes.
+
+Frame timing and the rebinding budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rebinding is defined on samples. The binding is in effect from the first
+sample that is routed under it, which is also the first sample of the new
+frame. The table follows one frame end from the stripe's ``tb_frame`` pin,
+sampled at edge *s*, to the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Stripe edge
+     - Tile edge
+     - Event
+   * - *s*
+     -
+     - ``tb_frame`` sampled at the stripe port and accepted
+   * - *s* + 6
+     - *m*
+     - marker sampled at the tile. The shadows become active, the counters
+       hold and the ranker starts.
+   * - *s* + 7 to *s* + 41
+     - *m* + 1 to *m* + 35
+     - ranking
+   * - *s* + 42
+     - *b* = *m* + 36
+     - first sample of the new frame, routed under the new binding and
+       counted
+   * - *s* + 47
+     - *b* + 5
+     - sample *b* reaches the lanes, which close the old frame and create its
+       statuses
+
+The requirement of at most 48 cycles from the marker to the new binding is
+shared between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Part
+     - Cycles
+     - Limit
+   * - stripe port register to the tiles' marker edge (``TB_DEPTH``)
+     - 6
+     -
+   * - tile marker edge to the new binding (``REBIND_CYCLES``)
+     - 36
+     - 40
+   * - stripe port to the new binding
+     - 42
+     - 48
+
+The stripe keeps 6 cycles of margin and the tile 4. Both depths are constants,
+and the figure does not vary with traffic, counts or configuration.
+
+Events and statuses
+~~~~~~~~~~~~~~~~~~~
+
+A tile event is a 28-bit word with a kind bit, the frame parity (the low bit
+of the frame number), a 7-bit pixel index and a 19-bit payload. A hit carries
+the coarse time and fine phase of the sample it came from. A status carries a
+16-bit saturating drop count and three flags, which say that the lane was
+unbound, that the count spans one or more blanked frames, and that a later
+frame's drops were merged into it. An unbound lane puts its lane number in the
+pixel field of its status. The bit positions are in :doc:`interface` (Event
+word and event merge).
+
+A lane closes its frame when the first sample of the new frame reaches P5,
+which the new-binding flag marks. The lane takes its drop count at that point
+and creates one status for the closed frame. Drops are thus charged to the
+pixel that lost them. The status leaves after the hits of the closed frame
+from that lane and before the hits of the next one, and it is never dropped.
+Each event carries its frame parity, and you can place it even when the events
+of two frames interleave in the stream.
+
+A lane holds up to two pending statuses. If a third frame closes while two are
+pending, its drop count is added, saturating, to the newer one and its overrun
+flag is set. The stripe prevents this case (see Back-pressure and blanking).
+You will see it only when you drive a tile alone and hold its output off
+across three frame ends.
+
+Event merge
+~~~~~~~~~~~
+
+The merge serves the lanes round-robin and offers one event per cycle on
+``ev_valid`` and ``ev_data``. ``ev_ready`` comes from a register in the
+stripe's first relay station and drives the enable of the tile's output
+register directly. The tile can then pass one event in each cycle in which
+ready is high. A second register on ready inside the tile would make the tile
+decide two cycles late and lose beats. The order between lanes is free, and
+the order within a lane is as given above.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile register (the pixel mask, ``BIND_THRESHOLD`` and ``WINDOW``) exists
+as a staging, a shadow and an active copy. A write on the ``cfg_`` bus goes to
+the staging copy. A write to ``COMMIT`` copies the staging registers to their
+shadows in one cycle, and an accepted frame-end marker copies the shadows to
+the active copies, which the logic reads. No frame runs with half a packet
+applied, and the tiles that a packet addresses switch at the same marker. The
+mask and threshold take part in the ranking that the marker starts, and
+``WINDOW`` applies from the first sample of the new frame. The register map
+and the rule for a commit and a marker at the same edge are in
+:doc:`interface` (Configuration registers).
+
+The stripe
+----------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Place
+     - Function
+   * - pixel input buffers
+     - north band
+     - one buffer per pixel bit, directly above its tile pin
+   * - time base
+     - spine head
+     - port registers for ``tb_shot`` and ``tb_frame``, marker filter and
+       16-bit coarse counter
+   * - time-base pipeline
+     - spine
+     - four stages of equal depth to each tile, for the time base and the
+       ``cfg_`` bus
+   * - relay stations
+     - spine
+     - skid-buffered valid/ready stages on each tile link, sized by distance
+   * - pair merges
+     - spine head
+     - round-robin over tiles 2 *j* and 2 *j* + 1, giving four streams
+   * - packer
+     - spine head
+     - packs the four streams into 128-bit words of four 32-bit slots
+   * - output FIFO
+     - spine head
+     - asynchronous from core to link, Gray-coded pointers, 8 words of 128
+       bits in flip-flops
+   * - frame tracker
+     - spine head
+     - counts the statuses of each frame, writes marker words and decides
+       blanking
+   * - configuration path
+     - spine head
+     - asynchronous FIFO from link to core, packet decoder, issue onto the
+       ``cfg_`` bus
+   * - reset logic
+     - spine head
+     - a synchroniser and an equal-depth register tree for each domain, and
+       the FIFO reset handshake
+
+Time base
+~~~~~~~~~
+
+``tb_shot`` and ``tb_frame`` are registered at the east pins. A registered
+shot clears the coarse counter, which then rises by one per cycle and
+saturates at 0xFFFF. Between the edge at which the port register samples a
+shot and the edge at which the tiles sample coarse time 0 there are
+``TB_DEPTH`` = 6 edges. The counter loads at the first, four distribution
+stages follow, and the tiles' pin registers sample at the sixth. Each tile
+gets the same four stages, and the tiles act on a shot or a marker at the same
+edge. The four stages span the 765 um from the counter to the pins of tile 0
+at about 150 um a hop.
+
+Pixel inputs pass the north band buffers to the tile pins without a register.
+A hit sampled at the stripe's pixel pins at edge *t* is therefore the tiles'
+sample *t*, and its coarse stamp is *t* - *s* - 6 after a shot sampled at edge
+*s*. Range calibration takes this fixed offset into account.
+
+The ``cfg_`` bus from the decoder runs through a pipeline of the same depth as
+the time base. A commit and a marker reach the tiles in the order that they
+had in the spine head.
+
+Event path
+~~~~~~~~~~
+
+Each tile link passes through its relay stations to its pair merge in the
+spine head. A relay station is a two-entry skid buffer. Its ready output comes
+from a register, and a chain of stations still moves one event per cycle. The
+first station sits under the tile's south-edge centre and gives the tile its
+``ev_ready``. Further stations are added until no more than 200 um of wire
+lies between two registers. Buffered M6 wire takes about 55 ps per 100 um at
+SS, as estimated from the kit's BUFx4f tables and the M6 resistance and
+capacitance. Each hop then costs about 110 ps, and most of the cycle is left
+to the skid logic and to the spread of clock arrival along the spine. The
+count of stations is the distance from the tile's south-edge centre to the
+spine head, divided by 200 um and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Tile
+     - Distance (um)
+     - Relay stations
+   * - 0
+     - 750
+     - 4
+   * - 1
+     - 650
+     - 4
+   * - 2
+     - 550
+     - 3
+   * - 3
+     - 450
+     - 3
+   * - 4
+     - 350
+     - 2
+   * - 5
+     - 250
+     - 2
+   * - 6
+     - 150
+     - 1
+   * - 7
+     - 50
+     - 1
+
+The stations add latency only, and the order between tiles is free. The pair
+merges feed four streams into the packer. It fills slots from slot 0 in the
+order in which events arrive, and it writes a word when the four slots are
+full, when the first slot has waited ``FLUSH_TIMEOUT`` core cycles (16 by
+default), or before a marker word.
+
+The output link is the narrowest point of the event path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Point
+     - Events per ns
+   * - output link, 4 events per 1.6 ns
+     - 2.5
+   * - packer input, four streams at 1 per ns
+     - 4
+   * - tile outputs, 8 tiles at 1 per ns
+     - 8
+   * - lanes at the shortest shot period of one cycle
+     - 128 (16 per tile)
+
+``tb_shot`` may be high in every cycle, and each lane can then produce one hit
+per cycle. The lanes of the stripe exceed the link at any shot period shorter
+than 128 / 2.5 = 51.2 ns, and the lanes of one tile exceed its link below 16
+ns. Beyond those points the lanes drop and count. The packer is fed at 4
+events per ns against the 2.5 that leave, so words are full under load, and
+only marker words and timed-out partial words leave slots empty.
+
+The output FIFO must keep the link busy across the round trip of its
+Gray-coded pointers. A two-stage synchroniser takes up to three periods of the
+receiving clock, counting the wait for its first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time (ns)
+   * - write pointer register, core side
+     - 1.0
+   * - synchroniser into the link domain, 3 x 1.6
+     - 4.8
+   * - read and read pointer register, link side
+     - 1.6
+   * - synchroniser into the core domain, 3 x 1.0
+     - 3.0
+   * - round trip
+     - 10.4
+
+In 10.4 ns the link reads 6.5 words. Eight words keep it reading whenever the
+packer has words to give, with 1.5 words of margin.
+
+Frame markers
+~~~~~~~~~~~~~
+
+The frame tracker counts the status events of each frame as they reach the
+spine head, with one count for each frame parity. Once all 8 x ``LANES``
+statuses of frame *f* have arrived and the marker word of frame *f* - 1 has
+been written, it writes the marker word of frame *f*. The packer first writes
+any partial word. A lane sends its status after its hits, so the marker word
+follows the events of its frame. It carries the frame number, the count of
+discarded configuration packets, a flag for an ignored ``tb_frame`` and a flag
+for a blanked frame.
+
+The stripe accepts a ``tb_frame`` only when at least 256 cycles have passed
+since the last one that it accepted. That spacing covers the 36 ranking cycles
+several times over and leaves a counting pass of at least 220 samples. It also
+bounds the share of the link that statuses can take. The 128 statuses of a
+frame fill 32 of the 160 words that the link carries in 256 ns, a fifth of it.
+
+Configuration path
+~~~~~~~~~~~~~~~~~~
+
+Words from the ``dlink_`` port pass an asynchronous FIFO from the link domain
+to the core domain. The packet decoder behind it has two stages. The receiving
+stage hunts for a valid header, discarding other words, then buffers the data
+words (up to 16) and checks the packet against its check word. The issuing
+stage sends a packet that passed as *N* writes on consecutive cycles to the
+addressed tiles, followed by one write to ``COMMIT``, and the writes reach
+those tiles at the same edge. A packet with ``tiles`` = 0 writes the stripe's
+own register (``FLUSH_TIMEOUT``), which takes effect at the commit. A packet
+that fails its check is discarded and counted, and the count appears in each
+marker word. The packet format is in :doc:`interface` (Configuration packets).
+
+Back-pressure, blanking and resets
+----------------------------------
+
+Back-pressure and blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``olink_ready`` is low the output FIFO fills, the packer holds, the relay
+stations fill and the tiles' ``ev_ready`` falls. The lane queues then fill,
+and the lanes drop and count their hits. Statuses are never dropped. Without a
+further rule they would pile up if the link stayed stopped across several
+frame ends, and the stripe bounds them by blanking.
+
+When the stripe accepts the frame-end marker of frame *f* while the marker
+word of frame *f* - 1 has not yet been written, it blanks frame *f* + 1 by
+sending ``tb_blank`` with the marker. In a blanked frame the lanes are bound
+as usual, but each candidate is dropped and counted, and the frame owes no
+status. Its drops go into the lane's next status, which is flagged as spanning
+a blanked frame. The marker word of a blanked frame is written right after the
+marker word of the frame before it, with its blanked flag set.
+
+The rule gives two bounds, which the stripe bench checks.
+
+* A lane never holds more than two pending statuses. Frame *f* + 2 owes a
+  status only if it is not blanked, that is, if the marker word of frame *f*
+  was written before frame *f* + 2 began. That word waits for the statuses of
+  frame *f*. When frame *f* + 2 closes, only the statuses of frames *f* + 1
+  and *f* + 2 can be pending.
+* At most two frames, of different parity, have events between consecutive
+  marker words. The events of frame *f* precede its marker word, and an event
+  of frame *f* + 2 exists only if the marker word of frame *f* was written
+  before frame *f* + 2 began. Between the marker words of frames *f* - 1 and
+  *f* there are therefore only events of frames *f* and *f* + 1.
+
+Ignored markers
+~~~~~~~~~~~~~~~
+
+A ``tb_frame`` that arrives less than 256 cycles after the last accepted one
+is ignored by the stripe and flagged in the marker word of the frame then in
+progress. A strobe held high for two cycles is therefore one marker and one
+ignored marker. The tiles do not see a marker while they rank. If you drive a
+tile alone, it ignores a marker that arrives in the 36 edges after the one it
+accepted.
+
+Resets
+~~~~~~
+
+Each stripe reset passes a synchroniser in its own domain and then a register
+tree of equal depth to the registers of the domain, tiles included. The whole
+domain leaves reset at the same edge. No port accepts a transfer while the
+logic behind it is in reset.
+
+A reset of either domain alone empties both asynchronous FIFOs through a
+two-way handshake. A one-way synchroniser could miss a reset pulse shorter
+than a period of the other clock, and a pointer cleared on one side first
+could be read on the other as a full lap. The domain that enters reset raises
+a request and holds it until the other domain acknowledges it through a
+synchroniser of that domain. Each half of a FIFO stays in reset while its own
+reset, the request or the acknowledge is active. No pointer is cleared until
+both halves are held, and neither half leaves reset before both pointers are
+back at 0. While either half is held, ``olink_valid`` and ``dlink_ready`` are 0 and
+the core side sees the output FIFO as full. Both clocks must run for the
+handshake to finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Held in reset
+     - Kept
+   * - ``core_rst_n`` alone
+     - tiles, time base, relay stations, merges, packer, frame tracker, both
+       decoder stages and both FIFOs
+     - nothing in the core domain. The link halves of the FIFOs discard the
+       words they held.
+   * - ``link_rst_n`` alone
+     - link halves of both FIFOs, and the decoder's receiving stage with the
+       configuration FIFO
+     - tiles, relay stations, merges, packer and frame tracker, and a packet
+       that has passed its check, which is issued in full with its commit
+
+A core reset restarts frame 0 at each tile and returns the staging, shadow and
+active registers to their defaults. A packet that was being issued is lost
+with them. A link reset empties the output FIFO and loses the words in it.
+While it lasts, the packer holds and the lanes drop and count. The edges at
+which each port is blocked and released are in :doc:`interface` (Resets of the
+stripe).
+
+Test
+----
+
+Full scan uses SDFH flip-flops. The project's scripts swap them in before the
+floorplan is sized and stitch the chains by location after global placement.
+The tile has 8 chains. Stripe chain *k*, for *k* from 0 to 7, threads its
+share of the spine's core-domain registers and then chain *k* of tiles 0 to 7
+in turn. Chain 8 holds the link-domain registers alone. No chain crosses
+clocks, and no chain ends on the first stage of a synchroniser. In ``shift``
+mode ``scan_en`` selects the scan path and is also the test enable of the
+clock gates, and ``test_mode`` holds the clock gates open.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline comes from a starting utilisation of 52%, which is low
+because the crossbar is bound by wires. The flip-flop estimate follows from
+the formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Unit
+     - Contents
+     - Flip-flops
+   * - pixel port
+     - 128 hit flags and 384 phase bits
+     - 512
+   * - time base and reset
+     - pin registers (20), and coarse time, shot, new-binding, blank, parity
+       and window flags at four stages (84)
+     - 104
+   * - rate counters
+     - 128 counters of 10 bits
+     - 1,280
+   * - ranker
+     - candidate and selected flag per pixel, select state, next binding
+     - 420
+   * - crossbar
+     - active binding (128), group stage (512), reduction from 8 to 4 to 2 to 1
+       (448), pixel index and bound flag at four stages (512)
+     - 1,600
+   * - converter lanes
+     - 16 lanes, each with a queue of 4 x 27 bits, two pending statuses of 27
+       bits, a 16-bit drop counter and 8 bits of state
+     - 2,976
+   * - event merge
+     - round-robin pointer and output register
+     - 33
+   * - configuration
+     - 41 input bits and three copies of 154 bits
+     - 503
+   * - total
+     -
+     - 7,428
+
+About 294 of these scale with each lane, which puts the count at about 6,300
+for 12 lanes and 8,600 for 20. The architecture plan (Floorplan) started from
+6,100. At 0.36 um2 per SDFHx1 the flip-flops take about 2,700 um2. The 20,000
+other cells, at about 0.09 um2 each with the clock tree and repair buffers
+included, add 1,800 um2. About 4,500 um2 of cells at 52% need a core of about
+8,700 um2. First synthesis gives |TBD-cells| cells, of which |TBD-flops| are
+flip-flops.
+
+The width is held at 88 to 90 um. With channels of 10 to 12 um the tile pitch
+is then 100 um, and each tile sits on the same bump pattern. The floorplan
+takes 89.424 um, a whole number of placement sites (0.054 um) and M5 tracks
+(0.048 um), which leaves channels of 10.6 um. The height takes up the rest of
+the 52% result, about 97 um. The outline at RTL freeze is |TBD-tile-outline|.
+
+Data flows from north to south. The pixel pins stand on M5 along the north
+edge, pixel 0 at the west, with the port registers in a band under them. The
+counters and the ranker's per-pixel compare slice sit below in pixel columns,
+with the crossbar's group stage under the 16 columns of its group. The
+reduction and the ranker core take the middle, and the lanes form a row above
+the south edge. The merge, the configuration registers and the time-base
+receivers sit at the centre of the south edge beside their pins. Even at the
+narrowest width of 88 um, the 512 pixel pins average 0.172 um, or 3.6 tracks
+of the 0.048 um M5 pitch. The pins are placed three tracks apart within a
+pixel and 14 tracks (0.672 um) per pixel, so the 128 pixels span 86 um with
+two free tracks beside each pin.
+
+The tile routes on M1 to M6. One third of the M6 tracks is left to the stripe,
+clear of tile wires and tile power. The reserved tracks are interleaved with
+the tile's M6 strap pairs in each strap period, and no reserved band may be
+taller than 10 um (156 tracks at the 0.064 um pitch). A single wide band over
+the counter bank would leave its current to the M5 straps alone and break the
+tile's IR share. The grid repeats every 84 M6 tracks (5.376 um). Each period
+holds a strap pair on tracks 1 to 11 and leaves tracks 34 to 61, a band of 28
+tracks (1.8 um), to the stripe. At a height of 97 um the reserved third is
+about 500 tracks. The stripe needs about 350 of them over tile 7, where the
+links of the other seven tiles (210 wires) cross two copies of the time-base
+and configuration bus (126 wires) and the scan and reset wires. The tile's LEF
+abstract shows those tracks open.
+
+Stripe
+~~~~~~
+
+The eight tiles stand in one row, tile 0 at the west, with tile *k* centred at
+*x* = 100 *k* + 50 um. The plain channels between them are 10 to 12 um wide. A
+band of about 3 um above the tiles holds the 4,096 pixel input buffers, and
+each north pin stands directly above its tile pin. The spine strip, about 20
+um high, runs under the tiles and holds the relay stations and the time-base
+stages under each tile. The pair merges, packer, FIFOs, frame tracker and
+configuration decoder sit in a spine head about 30 um wide east of tile 7,
+beside the link pins. Both link ports, the time-base inputs, the clocks, the
+resets and the scan ports are on the east edge. The stripe routes on M1 to M7
+and runs its long east-west buses on its M6 tracks over the tiles. M8 and M9
+carry power only. Of the 10,000 or so stripe-level instances, 4,096 are the
+pixel buffers.
+
+The outline is about 830 um wide (800 um of tiles and the spine head) and
+about 123 um high (the spine, the tile and the band). The east column of bumps
+has its centre at *x* = 825 um, and the outline must reach 833 um to hold that
+bump's 16 um landing. The outline at RTL freeze is |TBD-stripe-outline|.
+
+Clocking
+--------
+
+``core_clk`` enters at the east edge, runs as a trunk westward along the spine
+and reaches each tile's clock pin at the centre of its south edge. The spine
+registers under a tile are clocked from the trunk with the delay that the
+tile's tree adds behind its pin. The registers on both sides of the tile
+boundary then see the clock together, which flat timing across the hierarchy
+judges. The tile's insertion delay behind its pin is budgeted at 300 ps at SS,
+and the first clock tree gives |TBD-tile-latency|. ``link_clk`` enters at the
+east edge and serves only the link halves of the two FIFOs in the spine head.
+
+Power
+-----
+
+Supply enters only at the package's bumps, on a 50 um pitch with VDD and VSS
+in a checkerboard over the whole stripe and VDD at the bump 25 um in from the
+lower-left corner. Each bump lands on a 16 um square on M9. With two rows (at
+25 and 75 um) and a tile pitch of 100 um, each tile lies under two VDD and two
+VSS bumps in the same pattern, and each rail has a bump every 70 um on the
+diagonal. The architecture plan (Main risks) puts the power density at about 2
+W/mm2, which makes IR drop the tightest budget of the design.
+
+The stripe grid is M9 and M8 straps under the bumps, M7 straps that come down
+onto the tiles' M6 straps, and rails of its own in the spine and the bands.
+The M7 straps land on each tile M6 strap at most 20 um apart. The tile grid is
+M1 and M2 rails with M5 and M6 straps, and its M6 straps are its supply pins.
+The tile's IR analysis is fed at the M7 landing points, and the stripe's at
+points on the M9 straps under each bump's landing.
+
+The drops of the two levels add, and the 3% limit is shared out between them.
+Static drop is linear in the load current. A limit at 1.25 times the peak-load
+power is therefore a limit 1.25 times smaller at the power that sign-off
+computes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - Level
+     - Share at 1.25 times peak load
+     - Limit at peak load
+     - At 0.70 V (TT)
+   * - tile
+     - 0.75%
+     - 0.6%
+     - 4.2 mV
+   * - stripe
+     - 2.25%
+     - 1.8%
+     - 12.6 mV
+   * - total
+     - 3%
+     - 2.4%
+     - 16.8 mV
+
+The stripe takes the larger share because its current crosses the thin upper
+metals from bumps 70 um apart, while the tile is fed at landings no more than
+20 um apart.
+
+Peak load is each pixel hitting in each cycle with toggling phases, all
+counters counting, all lanes stamping at the shortest shot period and the
+output link full. The bench run named ``test=workload`` produces it at both
+levels. Its markers are 256 to 1,036 cycles apart, which keeps the counting
+pass at 1,000 samples or less. The counters then do not saturate, which would
+leave the counter bank idle and read the power low.
+
+Bench figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 14 48
+
+   * - Figure line
+     - Level
+     - Bound
+     - Measured from
+   * - ``FIGURE rebind_cycles``
+     - tile
+     - at most 40
+     - marker at the tile's port to the first sample under the new binding
+       (36 by design)
+   * - ``FIGURE rebind_cycles``
+     - stripe
+     - at most 48
+     - marker at the stripe's port to the first sample under the new binding
+       (42 by design)
+   * - ``FIGURE link_slot_fill_pct``
+     - stripe
+     - at least 98
+     - share of output slots that carry an event while ``olink_ready`` is high
+       in the sustained run
+   * - ``FIGURE power_from_ns``
+     - both
+     -
+     - start of the power window, once the peak load is reached
+   * - ``FIGURE power_to_ns``
+     - both
+     -
+     - end of the power window
+
+.. |TBD-lanes| replace:: **[TBD-lanes]**
+.. |TBD-cells| replace:: **[TBD-cells]**
+.. |TBD-flops| replace:: **[TBD-flops]**
+.. |TBD-tile-outline| replace:: **[TBD-tile-outline]**
+.. |TBD-stripe-outline| replace:: **[TBD-stripe-outline]**
+.. |TBD-tile-latency| replace:: **[TBD-tile-latency]**
