@@ -242,6 +242,7 @@ Time base
 edge *s* at which ``tb_shot`` is sampled high gives coarse time 0 to the
 samples that the tiles take at edge *s* + ``TB_DEPTH``, and the coarse time
 then rises by one at every edge, saturating at 0xFFFF, until the next shot.
+After a core reset it counts from 0 as if a shot had been taken at the reset.
 ``TB_DEPTH`` is 6. A hit sampled at the stripe's pixel pins at edge *t* is
 therefore stamped with *t* - ``TB_DEPTH`` - *s*, a fixed offset that range
 calibration takes into account.
@@ -315,7 +316,8 @@ Bits        Field                 Meaning
 all others  -                     0
 =========== ===================== =========================================
 
-The output FIFO holds 8 words. While ``olink_ready`` is high and the FIFO is
+The output FIFO holds 8 words, and one more stands in the link-domain output
+register that drives ``olink_data``. While ``olink_ready`` is high and the FIFO is
 not empty, one word leaves at every ``link_clk`` edge.
 
 Configuration packets
@@ -341,18 +343,20 @@ sync field is 0xA5, its length is 1 to 16 and address + length is at most
 The configuration FIFO holds 8 words. The decoder buffers a whole packet and
 checks it before it issues any write.
 While hunting, it discards every word that is not a valid header. A packet
-whose check word does not match is discarded and counted, and the decoder
+whose check word does not match is discarded and counted (words discarded
+while hunting are not counted), and the decoder
 hunts again from the word after the check word. A packet that passes is issued
 as *N* writes on consecutive cycles to every addressed tile, followed by one
 write to ``COMMIT``. The writes and the commit reach every addressed tile at
 the same edge.
 
-Stripe registers (``tiles`` = 0), written at the commit:
+Stripe registers (``tiles`` = 0) are staged and take effect at the commit.
+Writes to other stripe addresses are ignored.
 
 ======= ================== ======= ========= ==============================================
 Address Name               Bits    Default   Function
 ======= ================== ======= ========= ==============================================
-0x00    ``FLUSH_TIMEOUT``  [7:0]   16        core cycles before a partial word is written
+0x00    ``FLUSH_TIMEOUT``  [7:0]   16        core cycles before a partial word is written; 0 acts as 1
 ======= ================== ======= ========= ==============================================
 
 Resets of the stripe

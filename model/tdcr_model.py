@@ -479,7 +479,9 @@ def packet(tiles, address, data):
 
 
 def valid_header(word):
-    return word >> 24 == CFG_SYNC and 1 <= (word & 0xFF) <= CFG_MAX_LENGTH
+    length = word & 0xFF
+    address = word >> 8 & 0xFF
+    return word >> 24 == CFG_SYNC and 1 <= length <= CFG_MAX_LENGTH and address + length <= ADDR_COMMIT
 
 
 class PacketDecoder:
@@ -504,7 +506,7 @@ class PacketDecoder:
         if (header + sum(data)) & WORD == self.buffer[-1]:
             tiles = header >> 16 & 0xFF
             address = header >> 8 & 0xFF
-            writes = [((address + index) & 0xFF, value) for index, value in enumerate(data)]
+            writes = [(address + index, value) for index, value in enumerate(data)]
             self.issued.append((tiles, writes + [(ADDR_COMMIT, 0)]))
         else:
             self.discarded = (self.discarded + 1) & 0xFFFF

@@ -47,6 +47,7 @@ package tdcr_pkg;
   localparam int CFG_DATA_BITS = 32;
   localparam logic [7:0] CFG_SYNC = 8'hA5;
   localparam int CFG_MAX_LENGTH = 16;
+  localparam int CFG_FIFO_DEPTH = 8;
   localparam logic [7:0] ADDR_MASK0 = 8'h00;
   localparam logic [7:0] ADDR_MASK1 = 8'h01;
   localparam logic [7:0] ADDR_MASK2 = 8'h02;
