@@ -27,24 +27,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "link_clk", "period_ns": 1.6, "target_ns": 1.6}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "link_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stripe_tb",
-    "files": ["tb/stripe_tb.sv"],
+    "files": [
+      "tb/stripe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=config",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdcr_model.py",
-  "macros": ["tdcr_tile"],
+  "macros": [
+    "tdcr_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/stripe/config.mk", "sdc": ["constraints/stripe_func.sdc"]},
-  "goal": {"figure": "bench_link_slot_fill_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/stripe/config.mk",
+    "sdc": [
+      "constraints/stripe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_slot_fill_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

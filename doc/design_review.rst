@@ -1,0 +1,145 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by engineers who had
+no part in it and were given only the requirements and the plan. Each finding
+below was worked through with numbers, and the plan was changed to remove it.
+A second review of the plan added the cases R2-1 to R2-4, which were settled
+in the specification and the interface before the RTL was written. The last
+column names the bench run or flow run that covers each case. Tile runs are
+``tile:NAME`` and stripe runs ``stripe:NAME``, after the ``+test=NAME``
+argument of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A one-cycle ``core_rst_n`` pulse is missed by the link-side
+       synchroniser in about a third of the cases, so the configuration FIFO
+       reads a stale write pointer and decodes old words as packets. When it is
+       caught, the pointer jumps from 11 to 0 and three Gray bits change at
+       once. A short ``link_rst_n`` breaks the output FIFO the same way.
+     - Each asynchronous FIFO has a two-way reset handshake. The domain that
+       enters reset holds its request until the other domain acknowledges, no
+       pointer clears until both halves are held, and neither half leaves
+       reset before both pointers are 0. The packet decoder's receiving stage
+       is held with its FIFO.
+     - |cover-dr1|
+   * - DR-2
+     - high
+     - With the link stopped across two frame ends, each tile has 16 status
+       events per frame with nowhere to keep them. Under peak backpressure a
+       status sent ahead of queued hits lets a receiver place those hits in
+       the next frame, and drops just before a rebinding were charged to the
+       new pixel.
+     - A lane closes its frame when the first sample under the new binding
+       reaches its capture stage and takes its drop count there. Its status
+       follows its own hits and is never dropped. Every event carries the
+       frame parity, and the stripe's marker word follows the last status of
+       its frame. Markers are at least 256 cycles apart, and one during
+       ranking is ignored and flagged.
+     - ``tile:hold``, ``tile:markers``, |cover-dr2|
+   * - DR-3
+     - medium
+     - With every pixel masked except 64 to 67, the 16th largest count
+       belongs to a masked pixel, so lanes 4 to 15 are bound to masked pixels
+       and stamp their hits.
+     - Only unmasked pixels at or above the bind threshold are candidates.
+       Lanes left over stay unbound, capture nothing and report unbound.
+     - ``tile:ranker`` (4 unmasked pixels, all masked, 7 pixels over the
+       threshold), |cover-dr3|
+   * - DR-4
+     - medium
+     - A mask update split by a frame-end marker runs a frame with a mask
+       nobody wrote, a broadcast reaches tiles on different cycles, and a
+       reset in mid-packet makes the decoder take a data word as a header.
+     - Self-framing packets with a sync pattern, a length and a check word.
+       The decoder checks a whole packet before any write and hunts for a
+       header. Writes go to staging registers, a one-cycle commit reaches
+       every addressed tile at the same edge, and a frame end applies only
+       committed values.
+     - ``tile:config``, |cover-dr4|
+   * - DR-5
+     - medium
+     - A tile output registered on ``ev_ready`` at both sides of the boundary
+       decides two cycles late and loses half its rate.
+     - ``ev_ready`` comes from a register in the stripe's first relay station
+       and drives the enable of the tile's output register directly.
+     - ``tile:ready``, ``tile:workload`` (one event per cycle), |cover-dr5|
+   * - DR-6
+     - medium
+     - Eight 88 um tiles at a 100 um pitch are wider than the planned stripe,
+       and the spine head logic did not fit under tile 7.
+     - The tile width is held at 88 to 90 um, with the height taken from 52%
+       utilisation, and the stripe has a spine head east of tile 7.
+     - the floorplan checks of both levels in CI
+   * - DR-7
+     - medium
+     - One reserved M6 band 29 um tall over the counter bank leaves its
+       current to the M5 straps and breaks the tile's IR share.
+     - The reserved tracks are interleaved with the tile's M6 strap pairs,
+       with no band taller than 10 um. The stripe's M7 straps land on every
+       tile M6 strap at most 20 um apart, and the tile's IR is fed there.
+     - the tile floorplan check in CI; the tile's IR check at the landing
+       points (first full pass)
+   * - DR-8
+     - medium
+     - A tile that rebinds in 45 cycles passes alone but gives 51 cycles at
+       the stripe.
+     - The tile's bound is 40 cycles and the stripe's 48. The design rebinds
+       in exactly 36 cycles at the tile and 42 at the stripe.
+     - ``tile:workload`` and ``stripe:workload`` print ``rebind_cycles``,
+       held by the sign-off goals
+   * - DR-9
+     - low
+     - With every pixel hitting every cycle, a counter saturates 1,023 cycles
+       into its pass, so a long frame reads the peak power low.
+     - The workload's counting passes are at most 1,000 cycles, and power is
+       taken over a window that starts at the peak.
+     - ``tile:workload`` (longest pass 990 cycles), ``stripe:workload``
+   * - R2-1
+     - high
+     - With the output stalled, a lane merges its statuses of two frames, so
+       the stripe waits for a status of the older frame that never comes and
+       every later marker word waits with it.
+     - Each lane keeps two pending statuses. When the stripe accepts the
+       marker that ends frame *f* while the marker word of frame *f* - 1 is
+       still unwritten, it blanks frame *f* + 1: lanes drop and count its
+       hits and owe no status. The stripe never causes a merge, and a tile
+       alone merges only after three frame ends with its output held.
+     - ``tile:hold``, ``tile:markers``, |cover-r21|
+   * - R2-2
+     - high
+     - A link reset between the writes of a checked packet leaves half of it
+       in the staging registers, and the next packet's commit applies it.
+     - A link reset holds only the decoder's receiving stage. A packet that
+       has passed its check is issued in full, with its commit, unless the
+       core domain is reset, which also resets the staging registers.
+     - |cover-r22|
+   * - R2-3
+     - medium
+     - After a long stall, hits of frame *n* + 2 carry the same parity as
+       unsent hits of frame *n*, so a receiver places them in the wrong frame.
+     - Blanking (R2-1) admits no event of frame *n* + 2 before the marker word
+       of frame *n*, so at most two frames of different parity have events
+       between marker words.
+     - |cover-r23|
+   * - R2-4
+     - medium
+     - If the pixel inputs were timed from the clock at the stripe's port,
+       the clock's insertion delay to the tile's port registers would need
+       hold padding on all 4,096 pixel bits.
+     - Port budgets are taken from the mean clock arrival at the port
+       registers, as the sensor die's front end is clocked from the same
+       distributed clock, so only the skew between port registers remains.
+       The tile's pixel port registers are held within the port-skew limit of
+       the mean, and any hold padding goes inside the tile beside them.
+     - the stripe's hold slack on the ``px_`` paths at the fast corner, and
+       the port-skew check of sign-off (first full pass)
