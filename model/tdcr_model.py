@@ -4,12 +4,24 @@
 import argparse
 import os
 import random
+import re
 import sys
 from collections import deque
 
+
+def package_value(name):
+    # read a size from the RTL package, so that LANES is set in one place
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tdcr_pkg.sv")
+    with open(package) as text:
+        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text.read())
+    if not match:
+        raise SystemExit(f"model: {name} not found in the RTL package")
+    return int(match.group(1))
+
+
 # sizes and formats
 PIXELS = 128
-LANES = 16
+LANES = package_value("LANES")
 PHASE_BITS = 3
 COUNT_MAX = 1023
 QUEUE_DEPTH = 4
@@ -721,7 +733,7 @@ def ranker_cases():
         counts[pixel] = 60
     for pixel in (1, 2, 9, 12, 33, 40, 41, 70, 71, 90, 111, 120, 127, 5, 6, 100):
         counts[pixel] = 50
-    cases.append((counts, 0, 1, "ties at the sixteenth count go to the lower pixel index"))
+    cases.append((counts, 0, 1, "ties at the last bound count go to the lower pixel index"))
     cases.append(([7] * PIXELS, 0, 1, "all counts equal"))
     counts = [200 - (pixel % 50) for pixel in range(PIXELS)]
     for pixel in range(64, 68):
@@ -739,8 +751,8 @@ def ranker_cases():
         counts[bit * 9] = 1 << bit
         counts[bit * 9 + 1] = (1 << bit) | 1
     for pixel in range(100, 128):
-        counts[pixel] = 3
-    cases.append((counts, 0, 1, "single-bit counts, ties at count 3 across the upper pixels"))
+        counts[pixel] = 4
+    cases.append((counts, 0, 1, "single-bit counts, ties at count 4 across the upper pixels"))
     counts = [1030 if 40 <= pixel < 60 else (1022 if pixel < 10 else 900 + pixel) for pixel in range(PIXELS)]
     cases.append((counts, 0, 1, "counts saturate at 1023 and tie by index"))
     counts = [(pixel * 37) % 1000 for pixel in range(PIXELS)]
@@ -1113,14 +1125,19 @@ def selftest_cases():
     """Each check returns a list of problems; with bad=True it is given a wrong input."""
 
     def rank_ties(bad):
+        # place ten pixels above the tie and fourteen at it, so that every LANES from 12 to 20 splits the tie
+        above = (3, 17, 29, 44, 58, 61, 77, 80, 95, 101)
+        tied = (1, 2, 5, 6, 9, 12, 33, 40, 41, 70, 71, 90, 111, 120)
+        if not len(above) < LANES < len(above) + len(tied):
+            return ["ties: the case splits no tie at %d lanes" % LANES]
         counts = [0] * PIXELS
-        for pixel in (3, 17, 29, 44, 58, 61, 77, 80, 95, 101):
+        for pixel in above:
             counts[pixel] = 60
-        for pixel in (1, 2, 5, 6, 9, 12, 33, 40, 41, 70):
+        for pixel in tied:
             counts[pixel] = 50
-        expected = sorted([3, 17, 29, 44, 58, 61, 77, 80, 95, 101, 1, 2, 5, 6, 9, 12])
+        expected = sorted(above + tied[:LANES - len(above)])
         if bad:
-            counts[12], counts[33] = 49, 50
+            counts[120] = 51
         got = rank(counts, 0, 1)
         return [] if got == expected else ["ties: got %s" % got]
 
@@ -1130,13 +1147,13 @@ def selftest_cases():
         if bad:
             mask &= ~1
         got = rank([c - p % 3 for p, c in enumerate(counts)], mask, 1)
-        expected = [64, 65, 66, 67] + [UNBOUND] * 12
+        expected = [64, 65, 66, 67] + [UNBOUND] * (LANES - 4)
         return [] if got == expected else ["DR-3: got %s" % got]
 
     def rank_threshold(bad):
         counts = [p % 40 for p in range(PIXELS)]
         got = rank(counts, 0, 38 if not bad else 37)
-        expected = [38, 39, 78, 79, 118, 119] + [UNBOUND] * 10
+        expected = [38, 39, 78, 79, 118, 119] + [UNBOUND] * (LANES - 6)
         return [] if got == expected else ["threshold: got %s" % got]
 
     def rank_all_masked(bad):
@@ -1152,8 +1169,9 @@ def selftest_cases():
             other = list(counts)
             if bad:
                 other[rng.randrange(PIXELS)] ^= 1 << rng.randrange(10)
-            if rank(counts, mask, threshold) != rank_radix(other, mask, threshold):
-                return ["radix select disagrees on %s" % counts]
+            lanes = 12 + rng.randrange(9)
+            if rank(counts, mask, threshold, lanes) != rank_radix(other, mask, threshold, lanes):
+                return ["radix select disagrees at %d lanes on %s" % (lanes, counts)]
         return []
 
     def config_order(bad):

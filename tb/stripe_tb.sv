@@ -11,6 +11,7 @@ module stripe_tb;
   localparam int PIXEL_WORDS = STRIPE_PIXELS / 32;
   localparam int PHASE_WIDTH = STRIPE_PIXELS * PHASE_BITS;
   localparam int RING = 8;
+  localparam int LANE_SLOTS = 1 << $clog2(LANES);
   localparam int MAX_COUNT = (1 << COUNT_BITS) - 1;
   localparam int MAX_DROPS = (1 << DROP_BITS) - 1;
   localparam int MAX_COARSE = (1 << COARSE_BITS) - 1;
@@ -223,7 +224,10 @@ module stripe_tb;
   int lane_pixel [RING][TILES][LANES];
   int pixel_lane [RING][TILES][PIXELS];
   int fr_window [RING][TILES];
-  candidate_t candidates [RING][TILES][LANES][$];
+  // Pad the lane dimension to a power of two. Under Verilator 5.046 a method
+  // of a queue indexed through a dimension of any other size acts on a copy
+  // made for the bounds check, so pushes and pops are lost.
+  candidate_t candidates [RING][TILES][LANE_SLOTS][$];
   int candidate_count [RING][TILES][LANES];
   int hits_seen [RING][TILES][LANES];
   bit status_seen [RING][TILES][LANES];
@@ -1909,7 +1913,8 @@ module stripe_tb;
     expect_checked(key, "packets found by hunting");
     tick(60);
 
-    // Pixels 100 to 115 hit through a pass of 1,204 samples and pixel 5 through 1,104, so all saturate at 1,023 and tie.
+    // Pixels 100 to 100 + LANES - 1 hit through a pass of 1,204 samples and pixel 5 through 1,104, so LANES + 1
+    // pixels saturate at 1,023 and tie, and the highest of them is left out at every LANES.
     note("counting pass of 1,204 samples: counts saturate and tie");
     send_packet(8'hFF, ADDR_MASK0, '{32'd0, 32'd0, 32'd0, 32'd0, 32'd1});
     tick(20);
@@ -1918,7 +1923,7 @@ module stripe_tb;
     px_quarter = '0;
     px_sparse = '0;
     for (int k = 0; k < TILES; k++)
-      for (int p = 100; p < 116; p++)
+      for (int p = 100; p < 100 + LANES; p++)
         px_always[k * PIXELS + p] = 1'b1;
     px_mode = PX_PROFILE;
     shot_period = 100;

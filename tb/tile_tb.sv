@@ -221,6 +221,23 @@ module tile_tb;
     return mix(mix(edge_number ^ (seed << 24)) ^ pixel);
   endfunction
 
+  // A line of lane values must hold exactly LANES of them, so that run files written for another LANES fail.
+  task automatic end_lane_line(input int fd, input int values, input string kind, input int frame);
+    string rest;
+    bit extra;
+    extra = 1'b0;
+    if ($fgets(rest, fd) != 0)
+      for (int i = 0; i < rest.len(); i++)
+        if (rest[i] != 8'h20 && rest[i] != 8'h09 && rest[i] != 8'h0A && rest[i] != 8'h0D)
+          extra = 1'b1;
+    if (values != LANES || extra) begin
+      $display("ERROR %s: expect %s %0d does not hold exactly %0d lane values; regenerate the run files",
+               file_name, kind, frame, LANES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
   // read the run file
   task automatic load_run();
     int fd;
@@ -228,6 +245,7 @@ module tile_tb;
     int value;
     int index;
     int frame;
+    int count;
     string word;
     string kind;
     fd = $fopen(file_name, "r");
@@ -290,17 +308,23 @@ module tile_tb;
           if (frame + 1 > exp_frames)
             exp_frames = frame + 1;
         end else if (kind == "bind") begin
+          count = 0;
           for (int l = 0; l < LANES; l++)
-            n = $fscanf(fd, "%d", exp_bind[frame][l]);
+            count += $fscanf(fd, "%d", exp_bind[frame][l]);
+          end_lane_line(fd, count, kind, frame);
         end else if (kind == "cand") begin
           exp_has_cand[frame] = 1'b1;
+          count = 0;
           for (int l = 0; l < LANES; l++)
-            n = $fscanf(fd, "%d", exp_cand[frame][l]);
+            count += $fscanf(fd, "%d", exp_cand[frame][l]);
+          end_lane_line(fd, count, kind, frame);
         end else if (kind == "merge") begin
+          count = 0;
           for (int l = 0; l < LANES; l++) begin
-            n = $fscanf(fd, "%d", value);
+            count += $fscanf(fd, "%d", value);
             exp_merge[frame][l] = value != 0;
           end
+          end_lane_line(fd, count, kind, frame);
         end
       end else if (word == "end") begin
         break;
