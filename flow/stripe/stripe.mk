@@ -1,0 +1,129 @@
+# Stripe flow
+
+STRIPE_FLOW := flow/stripe
+STRIPE_BUILD := build/stripe
+STRIPE_STAMPS := $(STRIPE_BUILD)/stamps
+STRIPE_LOGS := $(STRIPE_BUILD)/logs
+STRIPE_CORES := 4
+STRIPE_SDC := constraints/stripe_func.sdc
+
+# The tile's placed database, from the tile flow
+STRIPE_TILE_ODB ?= build/tile/3_place.odb
+STRIPE_TILE_VIEWS := $(STRIPE_BUILD)/tile-views
+STRIPE_TILE_LEF := $(STRIPE_TILE_VIEWS)/tdcr_tile.lef
+STRIPE_TILE_LIBS := $(foreach role,slow typical fast,$(STRIPE_TILE_VIEWS)/tdcr_tile_$(role).lib)
+
+STRIPE_RTL := design.json $(filter-out rtl/tdcr_tile.sv, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+STRIPE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory \
+  -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(STRIPE_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(STRIPE_BUILD)/orfs) NUM_CORES=$(STRIPE_CORES) \
+  TILE_VIEWS=$(abspath $(STRIPE_TILE_VIEWS)) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+STRIPE_TOOLS := $(shell yosys -V; openroad -version)
+STRIPE_OPENROAD := env STRIPE_FLOW=$(STRIPE_FLOW) STRIPE_BUILD=$(STRIPE_BUILD) \
+  TILE_VIEWS=$(STRIPE_TILE_VIEWS) STRIPE_SDC=$(STRIPE_SDC) STRIPE_CORES=$(STRIPE_CORES) \
+  openroad -no_init -no_splash -exit -threads $(STRIPE_CORES)
+
+.PHONY: stripe tile-views stripe-synth stripe-floorplan stripe-place stripe-report stripe-check stripe-sources stripe-clean FORCE
+
+stripe: stripe-place stripe-report stripe-sources
+tile-views: $(STRIPE_TILE_LEF) $(STRIPE_TILE_LIBS)
+stripe-synth: $(STRIPE_BUILD)/1_synth.v
+stripe-floorplan: $(STRIPE_BUILD)/2_6_spine.odb
+stripe-place: $(STRIPE_BUILD)/3_place.odb
+stripe-report: $(STRIPE_BUILD)/reports/3_place.rpt
+stripe-sources: $(STRIPE_BUILD)/bump_sources.toml
+stripe-check: $(STRIPE_BUILD)/3_place.odb
+	env STRIPE_CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_stripe_floorplan.tcl
+
+# Content-hash stamps
+# A stamp holds the hashes of a stage's inputs and settings, and is
+# rewritten only when they change. Stages depend on stamps, so a stage
+# reruns when an input's content changes, not its date.
+define stripe-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stripe: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Tile views
+# One OpenROAD session writes the abstract and one each corner's Liberty.
+$(STRIPE_STAMPS)/tile-views.sha: $(STRIPE_TILE_ODB) $(STRIPE_FLOW)/tile_views.tcl $(STRIPE_FLOW)/tile_view.sdc FORCE
+	$(call stripe-stamp,$(STRIPE_TOOLS))
+
+$(STRIPE_TILE_LEF) $(STRIPE_TILE_LIBS) &: $(STRIPE_STAMPS)/tile-views.sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: tile views from $(STRIPE_TILE_ODB)"
+	@start=$$(date +%s); \
+	for view in lef SS TT FF; do \
+	  env TILE_ODB=$(STRIPE_TILE_ODB) VIEWS_DIR=$(STRIPE_TILE_VIEWS) TILE_VIEW=$$view \
+	    TILE_VIEW_SDC=$(STRIPE_FLOW)/tile_view.sdc \
+	    openroad -no_init -no_splash -exit -threads $(STRIPE_CORES) $(STRIPE_FLOW)/tile_views.tcl \
+	    > $(STRIPE_LOGS)/tile_views_$$view.log 2>&1 || { tail -20 $(STRIPE_LOGS)/tile_views_$$view.log; exit 1; }; \
+	  grep -h "tile-views:" $(STRIPE_LOGS)/tile_views_$$view.log; \
+	done; \
+	echo "stripe: tile views took $$(( $$(date +%s) - start )) s"
+
+# Synthesis through ORFS, with the tile as a black box
+$(STRIPE_STAMPS)/synth.sha: $(STRIPE_RTL) $(STRIPE_SDC) $(STRIPE_FLOW)/config.mk \
+                            $(STRIPE_TILE_LEF) $(STRIPE_TILE_VIEWS)/tdcr_tile_slow.lib FORCE
+	$(call stripe-stamp,$(STRIPE_ORFS) $(STRIPE_TOOLS))
+
+$(STRIPE_BUILD)/1_synth.v: $(STRIPE_STAMPS)/synth.sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: synthesis"
+	@start=$$(date +%s); \
+	$(STRIPE_ORFS) clean_synth > $(STRIPE_LOGS)/synth.log 2>&1; \
+	$(STRIPE_ORFS) synth >> $(STRIPE_LOGS)/synth.log 2>&1 || { tail -30 $(STRIPE_LOGS)/synth.log; exit 1; }; \
+	echo "stripe: synthesis took $$(( $$(date +%s) - start )) s"
+	cp $(STRIPE_BUILD)/orfs/results/asap7/stripe/base/1_2_yosys.v $@
+	cp $(STRIPE_BUILD)/orfs/reports/asap7/stripe/base/synth_stat.txt $(STRIPE_BUILD)/synth_stat.txt
+
+# Own OpenROAD stages, each from the database before it
+STRIPE_COMMON := $(STRIPE_FLOW)/setup.tcl $(STRIPE_SDC) $(STRIPE_TILE_LEF) \
+  $(STRIPE_TILE_VIEWS)/tdcr_tile_slow.lib $(STRIPE_TILE_VIEWS)/tdcr_tile_fast.lib
+
+# One stage: the database it writes, its script and the database it reads
+define stripe-stage
+$(STRIPE_STAMPS)/$(1).sha: $(3) $(STRIPE_FLOW)/$(2).tcl $(STRIPE_COMMON) FORCE
+	$$(call stripe-stamp,$(STRIPE_CORES) $(STRIPE_TOOLS))
+
+$(STRIPE_BUILD)/$(1).odb: $(STRIPE_STAMPS)/$(1).sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: $(2)"
+	@start=$$$$(date +%s); \
+	$(STRIPE_OPENROAD) $(STRIPE_FLOW)/$(2).tcl > $(STRIPE_LOGS)/$(2).log 2>&1 \
+	  || { grep -v STA-1 $(STRIPE_LOGS)/$(2).log | tail -30; exit 1; }; \
+	grep -h "^stripe:" $(STRIPE_LOGS)/$(2).log; \
+	echo "stripe: $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call stripe-stage,2_2_tiles,floorplan,$(STRIPE_BUILD)/1_synth.v))
+$(eval $(call stripe-stage,2_3_pins,pins,$(STRIPE_BUILD)/2_2_tiles.odb))
+$(eval $(call stripe-stage,2_4_pdn,pdn,$(STRIPE_BUILD)/2_3_pins.odb))
+$(eval $(call stripe-stage,2_5_pixel_buffers,pixel_buffers,$(STRIPE_BUILD)/2_4_pdn.odb))
+$(eval $(call stripe-stage,2_6_spine,spine,$(STRIPE_BUILD)/2_5_pixel_buffers.odb))
+$(eval $(call stripe-stage,3_place,place,$(STRIPE_BUILD)/2_6_spine.odb))
+
+# Timing at SS, congestion and the picture of the placed stripe
+$(STRIPE_STAMPS)/report.sha: $(STRIPE_BUILD)/3_place.odb $(STRIPE_FLOW)/report.tcl $(STRIPE_FLOW)/picture.tcl \
+                             $(STRIPE_COMMON) FORCE
+	$(call stripe-stamp,$(STRIPE_TOOLS))
+
+$(STRIPE_BUILD)/reports/3_place.rpt: $(STRIPE_STAMPS)/report.sha
+	@mkdir -p $(STRIPE_LOGS) $(@D)
+	@echo "stripe: report"
+	@start=$$(date +%s); \
+	env QT_QPA_PLATFORM=offscreen $(STRIPE_OPENROAD) $(STRIPE_FLOW)/report.tcl > $(STRIPE_LOGS)/report.log 2>&1 \
+	  || { grep -v STA-1 $(STRIPE_LOGS)/report.log | tail -30; exit 1; }; \
+	grep -h "^stripe:\|Total  " $(STRIPE_LOGS)/report.log; \
+	echo "stripe: report took $$(( $$(date +%s) - start )) s"
+
+# Feed points for the IR analysis, under the bumps
+$(STRIPE_BUILD)/bump_sources.toml: $(STRIPE_BUILD)/2_4_pdn.odb $(STRIPE_FLOW)/bump_sources.tcl
+	env STRIPE_SOURCES_ODB=$< STRIPE_SOURCES_TOML=$@ \
+	  openroad -no_init -no_splash -exit $(STRIPE_FLOW)/bump_sources.tcl
+
+stripe-clean:
+	rm -rf $(STRIPE_BUILD)

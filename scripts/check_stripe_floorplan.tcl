@@ -1,0 +1,277 @@
+# Stripe floorplan check
+
+if {![info exists ::env(STRIPE_CHECK_ODB)] || ![file exists $::env(STRIPE_CHECK_ODB)]} {
+  puts "FAIL: no placed stripe database given in STRIPE_CHECK_ODB"
+  exit 1
+}
+read_db $::env(STRIPE_CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set failures 0
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc check {condition text} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+# Trace a tile pin back through its port buffer to the stripe port
+proc port_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[llength [$net getBTerms]] == 1} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set input [lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    if {$input ne "" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 1} {
+      return [[lindex [[$input getNet] getBTerms] 0] getName]
+    }
+  }
+  return ""
+}
+
+puts "checking [file tail $::env(STRIPE_CHECK_ODB)]"
+
+# Tiles: count, orientation, order and pitch
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tdcr_tile"} {
+    lappend tiles [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set tiles [lmap tile [lsort -integer -index 0 $tiles] {lindex $tile 1}]
+check {[llength $tiles] == 8} "eight tiles placed ([llength $tiles] found)"
+
+set m5 [$tech findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
+set first_x [lindex [[lindex $tiles 0] getLocation] 0]
+set tile_y [lindex [[lindex $tiles 0] getLocation] 1]
+set column 0
+set previous ""
+foreach inst $tiles {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  check {[$inst getOrient] eq "R0"} "$name is R0 ([$inst getOrient])"
+  check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is fixed ([$inst getPlacementStatus])"
+  check {$y == $tile_y} "$name sits in the tile row"
+  set port [port_of [$inst findITerm {px_hit[0]}]]
+  check {$port eq "px_hit\[[expr {128 * $column}]\]"} "$name serves stripe pixels from [expr {128 * $column}] (px_hit\[0\] from $port)"
+
+  # The tile pitch is 100 um. A tile's M5 pins must be on the stripe's
+  # tracks, so each tile may sit up to half an M5 track off the exact grid.
+  set offset [expr {$x - $first_x - $column * 100 * $dbu}]
+  check {abs($offset) <= $m5_step / 2} [format "%s at %.3f um, %+.3f um from the 100 um grid" $name [um $x] [um $offset]]
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_step != 0} {
+      incr off_track
+    }
+  }
+  check {!$off_track} "$name has its signal pins on the stripe's M5 tracks ($off_track off)"
+  if {$previous ne ""} {
+    set channel [expr {$x - [[$previous getBBox] xMax]}]
+    check {$channel > 0 && $channel <= 12 * $dbu} [format "channel west of %s is %.3f um" $name [um $channel]]
+  }
+  set previous $inst
+  incr column
+}
+
+# Pins: pixels on the north edge straight above their tile pins,
+# everything else on the east edge, no pin above M7
+set north 0
+set east 0
+set misplaced {}
+set tile_pin_x {}
+foreach inst $tiles {
+  foreach iterm [$inst getITerms] {
+    if {[string match px_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      dict set tile_pin_x [port_of $iterm] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {[$layer getRoutingLevel] > 7} {
+    lappend misplaced "$name on [$layer getName]"
+  } elseif {[string match px_* $name]} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] == [$die yMax] && [dict exists $tile_pin_x $name] && [dict get $tile_pin_x $name] == $x} {
+      incr north
+    } else {
+      lappend misplaced "$name not above its tile pin"
+    }
+  } elseif {[$box xMax] == [$die xMax]} {
+    incr east
+  } else {
+    lappend misplaced "$name not on the east edge"
+  }
+}
+check {$north == 4096} "$north of 4096 pixel pins on the north edge above their tile pins"
+check {$east > 0 && ![llength $misplaced]} "$east other pins on the east edge, [llength $misplaced] pins misplaced [lrange $misplaced 0 4]"
+
+# Routing layers: signals up to M7, supply alone on M8 and M9
+set max_layer [$block getMaxRoutingLayer]
+check {$max_layer == [[$tech findLayer M7] getRoutingLevel]} "signal routing stops at M7 (level $max_layer)"
+set foreign {}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      if {!$supply && [[$box getTechLayer] getRoutingLevel] > 7} {
+        lappend foreign [$net getName]
+      }
+    }
+  }
+}
+check {![llength $foreign]} "no signal wire above M7 [lrange $foreign 0 4]"
+
+# Bumps: two M9 straps of the bump's own rail under each 16 um landing,
+# VDD at the bump 25 um in from the lower-left corner
+set straps {}
+foreach rail {VDD VSS} {
+  foreach wire [[$block findNet $rail] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+      dict lappend straps [[$box getTechLayer] getName],$rail [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set bumps 0
+set short {}
+for {set column 0} {25 + 50 * $column + 8 <= [um [$die xMax]]} {incr column} {
+  for {set row 0} {25 + 50 * $row + 8 <= [um [$die yMax]]} {incr row} {
+    set rail [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {(25 + 50 * $column) * $dbu}]
+    set y [expr {(25 + 50 * $row) * $dbu}]
+    set half [expr {8 * $dbu}]
+    set under 0
+    foreach strap [expr {[dict exists $straps M9,$rail] ? [dict get $straps M9,$rail] : {}}] {
+      lassign $strap llx lly urx ury
+      if {$llx >= $x - $half && $urx <= $x + $half && $lly <= $y - $half && $ury >= $y + $half} {
+        incr under
+      }
+    }
+    if {$under < 2} {
+      lappend short "$rail bump at [um $x] [um $y] has $under straps"
+    }
+    incr bumps
+  }
+}
+check {$bumps > 0 && ![llength $short]} "$bumps bumps each land on two M9 straps of their rail [lrange $short 0 3]"
+check {[um [$die xMax]] - (25 + 50 * ($column - 1)) >= 8} "the last bump column's landing lies inside the die"
+
+# Tile supply: every M6 strap of every tile reached from M7 at most 20 um apart
+set landings {}
+foreach rail {VDD VSS} {
+  foreach wire [[$block findNet $rail] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      dict lappend landings $rail [$box getViaXY]
+    }
+  }
+}
+set unreached {}
+set straps_seen 0
+foreach inst $tiles {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unreached "[$inst getName]/[[$iterm getMTerm] getName] not on a supply net"
+    }
+  }
+}
+# Tiles are R0 (checked above), so a pin shape moves by the tile's origin.
+# A strap may come as several shapes on the same y span, so they are
+# merged first.
+foreach inst $tiles {
+  lassign [$inst getLocation] tile_x tile_y
+  set spans {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set rail [$mterm getSigType]
+    if {$rail ni {POWER GROUND}} continue
+    set net_name [expr {$rail eq "POWER" ? "VDD" : "VSS"}]
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M6"} continue
+        set key [list $net_name [expr {[$geometry yMin] + $tile_y}] [expr {[$geometry yMax] + $tile_y}]]
+        set low [expr {[$geometry xMin] + $tile_x}]
+        set high [expr {[$geometry xMax] + $tile_x}]
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] old_low old_high
+          set low [expr {min($low, $old_low)}]
+          set high [expr {max($high, $old_high)}]
+        }
+        dict set spans $key [list $low $high]
+      }
+    }
+  }
+  dict for {key span} $spans {
+    lassign $key net_name lly ury
+    lassign $span llx urx
+    incr straps_seen
+    set xs {}
+    foreach point [expr {[dict exists $landings $net_name] ? [dict get $landings $net_name] : {}}] {
+      lassign $point px py
+      if {$px >= $llx && $px <= $urx && $py >= $lly && $py <= $ury} {
+        lappend xs $px
+      }
+    }
+    set xs [lsort -integer [concat $llx $xs $urx]]
+    set gap 0
+    foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+      set gap [expr {max($gap, $b - $a)}]
+    }
+    if {[llength $xs] < 3 || $gap > 20 * $dbu} {
+      lappend unreached [format "%s %s strap at y %.2f: %d landings, gap %.1f um" \
+        [$inst getName] $net_name [um $lly] [expr {[llength $xs] - 2}] [um $gap]]
+    }
+  }
+}
+check {$straps_seen > 0 && ![llength $unreached]} "$straps_seen tile M6 straps reached from M7 at most 20 um apart [lrange $unreached 0 3]"
+
+# Pixel band: only the pixel buffers and taps above the tiles
+set tile_top [[lindex $tiles 0] getBBox]
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "tdcr_tile" || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[[$inst getBBox] yMin] < [$tile_top yMax]} continue
+  set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+  set ports [expr {$input eq "" || [$input getNet] eq "NULL" ? {} : [[$input getNet] getBTerms]}]
+  if {[llength $ports] != 1 || ![string match px_* [[lindex $ports 0] getName]]} {
+    lappend intruders [$inst getName]
+  }
+}
+check {![llength $intruders]} "the pixel band holds pixel buffers alone ([llength $intruders] others [lrange $intruders 0 4])"
+
+if {$failures} {
+  puts "stripe floorplan check: $failures failures"
+  exit 1
+}
+puts "stripe floorplan check: passed"
