@@ -4,7 +4,7 @@ Budgie-TDCR interface
 This document gives everything that can be seen at the ports of the tile
 (``tdcr_tile``) and of the stripe (``tdcr_stripe``), cycle by cycle where it
 matters, so that you can verify either level from it. Widths are given for
-``LANES`` = 16, the value set in ``rtl/tdcr_pkg.sv``. Where a width follows
+``LANES`` = 12, the value set in ``rtl/tdcr_pkg.sv``. Where a width follows
 ``LANES`` the table says so.
 
 Conventions

@@ -5,7 +5,7 @@ package tdcr_pkg;
   // tile size
   localparam int PIXELS = 128;
   localparam int PHASE_BITS = 3;
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int GROUPS = 8;
   localparam int GROUP_PIXELS = PIXELS / GROUPS;
   localparam int PIXEL_INDEX_BITS = 7;
