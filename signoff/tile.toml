@@ -15,6 +15,62 @@ sdc = ["constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
+# Partition budgets at the tile pins, derived in the specification.
+# pixel inputs: the stripe's 350 ps plus the band buffer
+[[timing.port]]
+name = "px_*"
+input_ns = [0.06, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# inputs from the last register of the stripe's pipelines and relay stations
+[[timing.port]]
+name = "tb_*"
+input_ns = [0.025, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.025, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.025, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ev_ready"
+input_ns = [0.025, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# event outputs to the first relay station
+[[timing.port]]
+name = "ev_*"
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan access in shift, from the stripe's spine chain registers
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.3]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

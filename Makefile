@@ -1,0 +1,13 @@
+# Budgie-TDCR build
+
+.PHONY: all tile stripe signoff clean
+
+all: tile stripe
+
+include flow/tile/tile.mk
+include flow/stripe/stripe.mk
+
+# integration checks, as run on every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

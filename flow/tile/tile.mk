@@ -1,0 +1,96 @@
+# Tile flow
+
+TILE_FLOW := flow/tile
+TILE_BUILD := build/tile
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_CORES := 8
+TILE_SDC := constraints/tile_func.sdc
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TILE_VT := $(patsubst %VT,%,$(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_FLOW)/config.mk))
+TILE_RTL := designs/tile.json \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
+TILE_TOOLS = $(shell yosys -V; openroad -version)
+
+TILE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory \
+  -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(TILE_BUILD)/orfs) NUM_CORES=$(TILE_CORES) \
+  DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_ENV := env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TILE_BUILD=$(TILE_BUILD) TILE_VT="$(TILE_VT)" \
+  DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_SDC=$(TILE_SDC) TILE_NETLIST=$(TILE_BUILD)/1_synth.v
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-check FORCE
+
+tile: tile-place
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_4_pdn.odb
+tile-place: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/reports/3_place.rpt
+tile-check: $(TILE_BUILD)/3_place.odb
+	$(TILE_ENV) TILE_CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_tile_floorplan.tcl
+
+# Content-hash stamps
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten
+# only when they change, so a stage reruns on new content and never on a
+# new date alone.
+define tile-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one OpenROAD stage with its log, and report its time.
+define tile-stage
+	@mkdir -p $(TILE_LOGS)
+	@echo "tile: $(1)"
+	@start=$$(date +%s); \
+	if $(TILE_ENV) openroad -no_init -no_splash -exit -threads $(TILE_CORES) $(TILE_FLOW)/$(1).tcl \
+	    > $(TILE_LOGS)/$(1).log 2>&1; then \
+	  echo "tile: $(1) took $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Synthesis through ORFS
+$(TILE_STAMPS)/synth.sha: $(TILE_RTL) $(TILE_SDC) $(TILE_FLOW)/config.mk FORCE
+	$(call tile-stamp,$(TILE_ORFS) $(TILE_TOOLS))
+
+$(TILE_BUILD)/1_synth.v: $(TILE_STAMPS)/synth.sha
+	@mkdir -p $(TILE_LOGS)
+	@echo "tile: synthesis"
+	@start=$$(date +%s); \
+	$(TILE_ORFS) clean_synth > $(TILE_LOGS)/synth.log 2>&1; \
+	$(TILE_ORFS) synth >> $(TILE_LOGS)/synth.log 2>&1 || { tail -30 $(TILE_LOGS)/synth.log; exit 1; }; \
+	echo "tile: synthesis took $$(( $$(date +%s) - start )) s"
+	cp $(TILE_BUILD)/orfs/results/asap7/tile/base/1_2_yosys.v $@
+	cp $(TILE_BUILD)/orfs/reports/asap7/tile/base/synth_stat.txt $(TILE_BUILD)/synth_stat.txt
+
+# Floorplan: scan flip-flops, outline, pins and power grid
+TILE_FLOORPLAN_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl scan_swap.tcl floorplan.tcl pins.tcl pdn.tcl)
+
+$(TILE_STAMPS)/floorplan.sha: $(TILE_BUILD)/1_synth.v $(TILE_FLOORPLAN_SCRIPTS) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_BUILD)/2_4_pdn.odb: $(TILE_STAMPS)/floorplan.sha
+	$(call tile-stage,scan_swap)
+	$(call tile-stage,floorplan)
+	$(call tile-stage,pins)
+	$(call tile-stage,pdn)
+
+# Placement: global placement, scan chains, repair and legal placement
+TILE_PLACE_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl checks.tcl global_place.tcl scan_stitch.tcl place.tcl)
+
+$(TILE_STAMPS)/place.sha: $(TILE_BUILD)/2_4_pdn.odb $(TILE_PLACE_SCRIPTS) $(TILE_SDC) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_BUILD)/3_place.odb: $(TILE_STAMPS)/place.sha
+	$(call tile-stage,global_place)
+	$(call tile-stage,scan_stitch)
+	$(call tile-stage,place)
+
+# Placement reports and picture
+$(TILE_STAMPS)/place_report.sha: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/place_report.tcl $(TILE_SDC) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_BUILD)/reports/3_place.rpt: $(TILE_STAMPS)/place_report.sha
+	$(call tile-stage,place_report)
