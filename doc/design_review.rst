@@ -31,7 +31,7 @@ argument of the bench.
        pointer clears until both halves are held, and neither half leaves
        reset before both pointers are 0. The packet decoder's receiving stage
        is held with its FIFO.
-     - |cover-dr1|
+     - ``stripe:core_reset`` and ``stripe:link_reset`` (one-cycle pulses with the FIFOs idle and at pointer 11 in traffic, a transfer in the first cycle after each reset)
    * - DR-2
      - high
      - With the link stopped across two frame ends, each tile has 16 status
@@ -45,7 +45,7 @@ argument of the bench.
        frame parity, and the stripe's marker word follows the last status of
        its frame. Markers are at least 256 cycles apart, and one during
        ranking is ignored and flagged.
-     - ``tile:hold``, ``tile:markers``, |cover-dr2|
+     - ``tile:hold``, ``tile:markers``, ``stripe:backpressure`` (ready low across two frame ends), ``stripe:config`` (markers 256 cycles apart and one closer)
    * - DR-3
      - medium
      - With every pixel masked except 64 to 67, the 16th largest count
@@ -54,7 +54,7 @@ argument of the bench.
      - Only unmasked pixels at or above the bind threshold are candidates.
        Lanes left over stay unbound, capture nothing and report unbound.
      - ``tile:ranker`` (4 unmasked pixels, all masked, 7 pixels over the
-       threshold), |cover-dr3|
+       threshold), ``stripe:config`` (only pixels 64 to 67 unmasked, then all masked, by packets)
    * - DR-4
      - medium
      - A mask update split by a frame-end marker runs a frame with a mask
@@ -65,14 +65,14 @@ argument of the bench.
        header. Writes go to staging registers, a one-cycle commit reaches
        every addressed tile at the same edge, and a frame end applies only
        committed values.
-     - ``tile:config``, |cover-dr4|
+     - ``tile:config``, ``stripe:config`` (a packet across a frame end, a broadcast, malformed and truncated packets), ``stripe:core_reset`` and ``stripe:link_reset`` (reset in mid-packet)
    * - DR-5
      - medium
      - A tile output registered on ``ev_ready`` at both sides of the boundary
        decides two cycles late and loses half its rate.
      - ``ev_ready`` comes from a register in the stripe's first relay station
        and drives the enable of the tile's output register directly.
-     - ``tile:ready``, ``tile:workload`` (one event per cycle), |cover-dr5|
+     - ``tile:ready``, ``tile:workload`` (one event per cycle), ``stripe:backpressure`` (ready toggling and in bursts), ``stripe:workload``
    * - DR-6
      - medium
      - Eight 88 um tiles at a 100 um pitch are wider than the planned stripe,
@@ -114,7 +114,7 @@ argument of the bench.
        still unwritten, it blanks frame *f* + 1: lanes drop and count its
        hits and owe no status. The stripe never causes a merge, and a tile
        alone merges only after three frame ends with its output held.
-     - ``tile:hold``, ``tile:markers``, |cover-r21|
+     - ``tile:hold``, ``tile:markers``, ``stripe:backpressure`` (blanked flag checked, no merged status allowed)
    * - R2-2
      - high
      - A link reset between the writes of a checked packet leaves half of it
@@ -122,7 +122,7 @@ argument of the bench.
      - A link reset holds only the decoder's receiving stage. A packet that
        has passed its check is issued in full, with its commit, unless the
        core domain is reset, which also resets the staging registers.
-     - |cover-r22|
+     - ``stripe:link_reset`` (a link reset just after the check word of a 16-write packet, which must be issued whole with its commit)
    * - R2-3
      - medium
      - After a long stall, hits of frame *n* + 2 carry the same parity as
@@ -130,7 +130,7 @@ argument of the bench.
      - Blanking (R2-1) admits no event of frame *n* + 2 before the marker word
        of frame *n*, so at most two frames of different parity have events
        between marker words.
-     - |cover-r23|
+     - every stripe run (no event of frame *f* + 2 before the marker word of *f*), ``stripe:backpressure``
    * - R2-4
      - medium
      - If the pixel inputs were timed from the clock at the stripe's port,

@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run that decided something has a record below the table. Slack is at
+the SS corner with ideal clocks and the 5% derates and setup uncertainty of
+the sign-off limits, unless the row says otherwise. Hold is at the FF corner
+with ideal clocks. Overflow is the global router's total after placement.
+No run has reached detailed routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `001_tile_first_synthesis <001_tile_first_synthesis.rst>`__ (LANES = 16)
+     - 981a042
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,645 cells, 6,274 um2
+   * - `001_tile_first_synthesis <001_tile_first_synthesis.rst>`__ (LANES = 12)
+     - d14cfb6
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,035 cells, 5,238 um2
+   * - `002_tile_placement <002_tile_placement.rst>`__, no placement guidance (LANES = 16)
+     - before a7f62f4
+     - tile
+     - placement
+     - +22.5
+     - 0
+     - -
+     - 0
+     - -
+     - 6,787 um2 placed
+   * - `002_tile_placement <002_tile_placement.rst>`__, ranker below the crossbar
+     - before a7f62f4
+     - tile
+     - global route
+     - -35
+     - -
+     - -
+     - 8,232
+     - -
+     - -
+   * - `002_tile_placement <002_tile_placement.rst>`__, final (LANES = 12)
+     - a7f62f4
+     - tile
+     - placement, global route
+     - -25.6
+     - -36.5
+     - +39.7 (SS)
+     - 0
+     - -
+     - 89.424 x 128.790 um, 5,873 um2, 53.1%
+   * - `003_stripe_placement <003_stripe_placement.rst>`__, spine logic unguided
+     - before f220f45
+     - stripe
+     - placement
+     - -138.6
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `003_stripe_placement <003_stripe_placement.rst>`__, LANES = 12 tiles
+     - a7f62f4
+     - stripe
+     - placement, global route
+     - +164.8 core, +302.8 link
+     - 0
+     - +14.3 core, +15.7 link
+     - 0
+     - -
+     - 834.030 x 155.250 um, 74.5%
+   * - `004_stripe_mutants <004_stripe_mutants.rst>`__
+     - f220f45
+     - stripe
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21 of 30 mutants caught
