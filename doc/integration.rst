@@ -63,8 +63,8 @@ clock-to-output and hides hold misses at the next level.
 Tile abstract
 -------------
 
-The tile is |TBD-tile-outline| (estimated at 89.424 x 97 um). Its pins and
-obstructions are as follows.
+The tile is 89.424 x 128.790 um (placed database of the tile flow at commit
+a7f62f4). Its pins and obstructions are as follows.
 
 * The 512 pixel pins stand on M5 along the north edge, pixel 0 at the west.
   The four pins of a pixel (``px_hit[p]`` and ``px_phase[3p+2:3p]``) are three
@@ -73,13 +73,13 @@ obstructions are as follows.
   tracks (0.384 um) apart. ``core_clk`` takes the middle track. The scan
   inputs and the reset, configuration and time-base pins lie west of it, and
   the event link and scan outputs east of it.
-* The supply pins are the M6 straps, ``VDD`` and ``VSS`` in pairs.
+* The supply pins are the M6 straps, a ``VDD`` and ``VSS`` pair of 0.288 um
+  straps in every period of 84 tracks (5.376 um), on tracks 1 to 11.
 * M1 to M5 are obstructed over the whole tile except at the signal pins,
   which are reached from outside the tile. M6 is obstructed except for the
-  supply straps and the reserved bands. The M6 grid repeats every 84 tracks
-  (5.376 um), with the strap pair on tracks 1 to 11 and a reserved band of 28
-  tracks (1.8 um) on tracks 34 to 61. A third of the M6 tracks is thus left to
-  the stripe.
+  supply straps and the reserved bands. Each 84-track period has a reserved
+  band of 28 tracks (1.76 um) on tracks 34 to 61. The 24 bands hold 671 of
+  the tile's 2,012 M6 tracks (33.3%), which are left to the stripe.
 
 The stripe routes its east-west buses in the reserved bands and drops its M7
 power straps onto the tile's M6 straps at most 20 um apart. Do not route
@@ -92,12 +92,12 @@ Clock entry and latency
 ``core_clk`` runs as a trunk westward along the spine and reaches each tile's
 clock pin at the centre of its south edge. The tile's insertion delay behind
 that pin is budgeted at 300 ps at SS, and the tile's Liberty includes it in
-each arc. The first clock tree of the tile gives |TBD-tile-latency|. The
-stripe clocks its spine registers with the same delay behind the trunk, so
-registers on both sides of the tile boundary see the clock together. Only flat
-timing across both levels shows that balance, so read both final netlists and
-each SPEF when you time the stripe. ``link_clk`` serves only the link halves
-of the FIFOs in the spine head.
+each arc. The measured delay is still open and is set by the first clock tree
+of the tile. The stripe clocks its spine registers with the same delay behind
+the trunk, so registers on both sides of the tile boundary see the clock
+together. Only flat timing across both levels shows that balance, so read both
+final netlists and each SPEF when you time the stripe. ``link_clk`` serves
+only the link halves of the FIFOs in the spine head.
 
 Port budgets
 ------------
@@ -240,10 +240,10 @@ Bumps and supply pins
 
 The package sets a bump array on a 50 um pitch with VDD and VSS in a
 checkerboard. Column *i* stands at *x* = 25 + 50 *i* um (*i* from 0 to 16) and
-row *j* at *y* = 25 + 50 *j* um (*j* = 0 and 1), measured from the stripe's
+row *j* at *y* = 25 + 50 *j* um (*j* from 0 to 2), measured from the stripe's
 lower-left corner. A bump is VDD where *i* + *j* is even and VSS otherwise,
-which gives 17 of each. Each bump lands on a 16 um square on M9, and these
-landings are the stripe's supply pins.
+which gives 51 bumps on the die, 26 VDD and 25 VSS. Each bump lands on a 16 um
+square on M9, and these landings are the stripe's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -253,14 +253,16 @@ landings are the stripe's supply pins.
      - VDD at (x, y) um
      - VSS at (x, y) um
    * - tile *k*
-     - (100 *k* + 25, 25) and (100 *k* + 75, 75)
-     - (100 *k* + 75, 25) and (100 *k* + 25, 75)
+     - (100 *k* + 25, 25), (100 *k* + 75, 75) and (100 *k* + 25, 125)
+     - (100 *k* + 75, 25), (100 *k* + 25, 75) and (100 *k* + 75, 125)
    * - spine head
-     - (825, 25)
+     - (825, 25) and (825, 125)
      - (825, 75)
 
-The east landing reaches *x* = 833 um, and the stripe outline
-(|TBD-stripe-outline|) holds it.
+The east landings reach *x* = 833 um and the north ones *y* = 133 um. The
+stripe is 834.030 x 155.250 um (placed database of the stripe flow at commit
+a7f62f4), so it holds them all. A fourth row at *y* = 175 um would lie off
+the die.
 
 Reset sequencing
 ----------------
@@ -281,8 +283,8 @@ leave reset through a handshake between the two clocks. To start the stripe:
    bound 42 cycles later.
 
 Frame 0 runs with all lanes unbound, and its output is the marker word of
-frame 0 behind 8 x ``LANES`` statuses flagged unbound. Frame 1 is the first to
-carry hits.
+frame 0 behind 8 x ``LANES`` = 96 statuses flagged unbound. Frame 1 is the
+first to carry hits.
 
 If ``core_rst_n`` is asserted alone, the tiles restart at frame 0 with their
 registers at defaults, and you must send the configuration again. If
@@ -308,8 +310,12 @@ Scan chains
      - ``link_clk``
      - the link-domain registers of the spine head
 
-A tile chain holds about 930 flip-flops, and a stripe chain about 7,400 plus
-its spine share. The stitched lengths are |TBD-chain-length|. To shift:
+The tile flow stitches its 6,817 flip-flops by location (commit a7f62f4).
+Tile chains 0 to 6 hold 852 flip-flops and chain 7 holds 853. Stripe chains 0
+to 6 therefore hold 6,816 tile flip-flops and chain 7 holds 6,824, each plus
+its share of the spine's core-domain registers. That share, and with it the
+stripe's chain lengths, is set when the stripe's chains are stitched. To
+shift:
 
 #. Set ``test_mode`` and ``scan_en`` to 1. This selects the scan path and holds
    the clock gates open.
@@ -321,7 +327,8 @@ its spine share. The stitched lengths are |TBD-chain-length|. To shift:
 
 The SDFHx1 flip-flop has only an inverted output, so each flip-flop inverts
 the bit that it passes on. A bit leaves a chain inverted when the chain has an
-odd number of flip-flops.
+odd number of flip-flops. In a tile, a bit passes chains 0 to 6 with its
+value and leaves chain 7 inverted.
 
 Configuration packets
 ---------------------
@@ -397,8 +404,3 @@ of *F* + 1, and to frame *F* + 2 otherwise. After reset, take *F* as -1. The mar
 word of frame *F* + 1 follows the last event of that frame. A blanked frame
 has no events. Its lanes report the drops of the blanked frame in their next
 status, flagged as spanning a blanked frame.
-
-.. |TBD-tile-outline| replace:: **[TBD-tile-outline]**
-.. |TBD-stripe-outline| replace:: **[TBD-stripe-outline]**
-.. |TBD-tile-latency| replace:: **[TBD-tile-latency]**
-.. |TBD-chain-length| replace:: **[TBD-chain-length]**

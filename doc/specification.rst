@@ -6,11 +6,10 @@ lidar sensor. It sits on the logic die under 1,024 macropixels of the sensor
 die and contains eight identical tiles in a row, each serving 128 of them. In
 each 1 ns core cycle a tile samples the hit flag and the 3-bit fine phase of
 all 128 pixels. During a frame it counts the hits of each pixel. At the end of
-the frame it ranks the pixels by count and binds the busiest ones, 16 in the
-planned size, through a pipelined crossbar to its converter lanes for the next
-frame. A lane stamps the first hit of each shot window with the coarse time
-and the fine phase, and the tile sends the stamped events to the stripe on a
-valid/ready link.
+the frame it ranks the pixels by count and binds the busiest 12 through a
+pipelined crossbar to its 12 converter lanes for the next frame. A lane stamps
+the first hit of each shot window with the coarse time and the fine phase, and
+the tile sends the stamped events to the stripe on a valid/ready link.
 
 The stripe merges the events of its eight tiles into a 128-bit output link
 that carries four events per 1.6 ns link cycle. It distributes the coarse time
@@ -48,12 +47,12 @@ These names are used by the sign-off limits and do not change.
        ``test_mode`` held at 1
    * - sizing parameter
      - ``LANES``, the converter lanes per tile, planned 16 and accepted from 12
-       to 20. It is set only in the package. The value chosen at RTL freeze
-       is |TBD-lanes|.
+       to 20. It is set only in the package, to 12, the accepted value nearest
+       to the planned tile size (see Tile under Floorplan).
 
 Registers have a synchronous reset or none, because the scan flip-flops of the
 kit have no asynchronous reset. Widths and counts in this document are for
-``LANES`` = 16.
+``LANES`` = 12.
 
 The targets come from the Budgie-TDCR requirements (Targets). The sign-off
 limits of each level hold those that sign-off measures, and the benches print
@@ -446,11 +445,11 @@ The output link is the narrowest point of the event path.
    * - tile outputs, 8 tiles at 1 per ns
      - 8
    * - lanes at the shortest shot period of one cycle
-     - 128 (16 per tile)
+     - 96 (12 per tile)
 
 ``tb_shot`` may be high in every cycle, and each lane can then produce one hit
 per cycle. The lanes of the stripe exceed the link at any shot period shorter
-than 128 / 2.5 = 51.2 ns, and the lanes of one tile exceed its link below 16
+than 96 / 2.5 = 38.4 ns, and the lanes of one tile exceed its link below 12
 ns. Beyond those points the lanes drop and count. The packer is fed at 4
 events per ns against the 2.5 that leave, so words are full under load, and
 only marker words and timed-out partial words leave slots empty.
@@ -483,7 +482,7 @@ Frame markers
 ~~~~~~~~~~~~~
 
 The frame tracker counts the status events of each frame as they reach the
-spine head, with one count for each frame parity. Once all 8 x ``LANES``
+spine head, with one count for each frame parity. Once all 8 x ``LANES`` = 96
 statuses of frame *f* have arrived and the marker word of frame *f* - 1 has
 been written, it writes the marker word of frame *f*. The packer first writes
 any partial word. A lane sends its status after its hits, so the marker word
@@ -494,8 +493,8 @@ for a blanked frame.
 The stripe accepts a ``tb_frame`` only when at least 256 cycles have passed
 since the last one that it accepted. That spacing covers the 36 ranking cycles
 several times over and leaves a counting pass of at least 220 samples. It also
-bounds the share of the link that statuses can take. The 128 statuses of a
-frame fill 32 of the 160 words that the link carries in 256 ns, a fifth of it.
+bounds the share of the link that statuses can take. The 96 statuses of a
+frame fill 24 of the 160 words that the link carries in 256 ns, 15% of it.
 
 Configuration path
 ~~~~~~~~~~~~~~~~~~
@@ -618,60 +617,110 @@ Tile
 ~~~~
 
 The tile outline comes from a starting utilisation of 52%, which is low
-because the crossbar is bound by wires. The flip-flop estimate follows from
-the formats.
+because the crossbar is bound by wires. The architecture plan (Floorplan)
+started from about 26,000 instances, 6,100 flip-flops and 20,000 other cells,
+or about 4,000 um2 with the clock tree and repair, which gave a tile of about
+88 x 88 um. The flip-flop estimate in the table follows from the formats. The
+last column gives the count of each unit after scan insertion in the tile flow
+at commit a7f62f4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 62 16
+   :widths: 20 50 15 15
 
    * - Unit
      - Contents
-     - Flip-flops
+     - Estimate
+     - Synthesized
    * - pixel port
      - 128 hit flags and 384 phase bits
+     - 512
      - 512
    * - time base and reset
      - pin registers (20), and coarse time, shot, new-binding, blank, parity
        and window flags at four stages (84)
      - 104
+     - 126
    * - rate counters
      - 128 counters of 10 bits
      - 1,280
+     - 1,280
    * - ranker
      - candidate and selected flag per pixel, select state, next binding
-     - 420
+     - 388
+     - 779
    * - crossbar
-     - active binding (128), group stage (512), reduction from 8 to 4 to 2 to 1
-       (448), pixel index and bound flag at four stages (512)
-     - 1,600
+     - active binding (96), group stage (384), reduction from 8 to 4 to 2 to 1
+       (336), pixel index and bound flag at four stages (384)
+     - 1,200
+     - 1,104
    * - converter lanes
-     - 16 lanes, each with a queue of 4 x 27 bits, two pending statuses of 27
+     - 12 lanes, each with a queue of 4 x 27 bits, two pending statuses of 27
        bits, a 16-bit drop counter and 8 bits of state
-     - 2,976
+     - 2,232
+     - 2,472
    * - event merge
      - round-robin pointer and output register
      - 33
+     - 41
    * - configuration
      - 41 input bits and three copies of 154 bits
      - 503
+     - 503
    * - total
      -
-     - 7,428
+     - 6,252
+     - 6,817
 
-About 294 of these scale with each lane, which puts the count at about 6,300
-for 12 lanes and 8,600 for 20. The architecture plan (Floorplan) started from
-6,100. At 0.36 um2 per SDFHx1 the flip-flops take about 2,700 um2. The 20,000
-other cells, at about 0.09 um2 each with the clock tree and repair buffers
-included, add 1,800 um2. About 4,500 um2 of cells at 52% need a core of about
-8,700 um2. First synthesis gives |TBD-cells| cells, of which |TBD-flops| are
-flip-flops.
+About 294 flip-flops of the estimate scale with each lane, which gives about
+7,400 at 16 lanes and 8,600 at 20. The synthesized tile has 565 more than the
+estimate, most of them in the ranker and the lanes.
 
-The width is held at 88 to 90 um. With channels of 10 to 12 um the tile pitch
-is then 100 um, and each tile sits on the same bump pattern. The floorplan
-takes 89.424 um, a whole number of placement sites (0.054 um) and M5 tracks
-(0.048 um), which leaves channels of 10.6 um. The height takes up the rest of
-the 52% result, about 97 um. The outline at RTL freeze is |TBD-tile-outline|.
+The first synthesis through the flow, at the SS corner with LVT and RVT cells,
+gave 47,645 cells and 6,274 um2 at ``LANES`` = 16, 83% over the plan's
+estimate. ``LANES`` was then set to 12, the accepted value nearest to the
+planned size. At 12 lanes the tile has 40,035 cells and 5,238 um2, of which
+6,817 are flip-flops and 61 are clock gates (commit d14cfb6, which set the
+value). The tile is still about 54% over the estimate. The bulk of the excess
+is the crossbar's one-hot select terms, the lanes, and the inverters that the
+flip-flops bring, because the kit's flip-flops have only an inverted output
+(QN). The split by module below comes from a separate synthesis with plain
+mapping at ``LANES`` = 16. Its parts add up to 37,787 cells, not to the flow's
+47,645, and it shows only where the cells lie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Module
+     - Cells at ``LANES`` = 16
+   * - converter lanes
+     - 13,321
+   * - crossbar
+     - 8,720
+   * - rate counters
+     - 6,438
+   * - ranker
+     - 6,284
+   * - configuration
+     - 1,171
+   * - pixel port
+     - 1,024
+   * - event merge
+     - 523
+   * - time base
+     - 306
+
+The outline is sized from the synthesized cells with the scan flip-flops
+swapped in, 5,735 um2. The width is held at 89.424 um, a whole number of
+placement sites (0.054 um) and M5 tracks (0.048 um). With channels of 10 to
+12 um the tile pitch is then 100 um, and each tile sits on the same bump
+pattern. Inside margins of 1.08 um the core is 87.264 um wide, and 52% needs
+469 rows of 0.27 um. The outline is therefore 89.424 x 128.790 um (tile flow,
+commit a7f62f4). The core is 51.9% full at the floorplan, and 53.1% after
+placement with 40,493 instances, 1,644 of them taps and end caps. Because the
+cells came out larger than the plan's estimate and the width is held by the
+tile pitch, the tile is taller than it is wide.
 
 Data flows from north to south. The pixel pins stand on M5 along the north
 edge, pixel 0 at the west, with the port registers in a band under them. The
@@ -679,11 +728,11 @@ counters and the ranker's per-pixel compare slice sit below in pixel columns,
 with the crossbar's group stage under the 16 columns of its group. The
 reduction and the ranker core take the middle, and the lanes form a row above
 the south edge. The merge, the configuration registers and the time-base
-receivers sit at the centre of the south edge beside their pins. Even at the
-narrowest width of 88 um, the 512 pixel pins average 0.172 um, or 3.6 tracks
-of the 0.048 um M5 pitch. The pins are placed three tracks apart within a
-pixel and 14 tracks (0.672 um) per pixel, so the 128 pixels span 86 um with
-two free tracks beside each pin.
+receivers sit at the centre of the south edge beside their pins. Across the
+89.424 um width the 512 pixel pins average 0.175 um, or 3.6 tracks of the
+0.048 um M5 pitch. The pins are placed three tracks apart within a pixel and
+14 tracks (0.672 um) per pixel, so the 128 pixels span 86 um with two free
+tracks beside each pin.
 
 The tile routes on M1 to M6. One third of the M6 tracks is left to the stripe,
 clear of tile wires and tile power. The reserved tracks are interleaved with
@@ -692,32 +741,68 @@ taller than 10 um (156 tracks at the 0.064 um pitch). A single wide band over
 the counter bank would leave its current to the M5 straps alone and break the
 tile's IR share. The grid repeats every 84 M6 tracks (5.376 um). Each period
 holds a strap pair on tracks 1 to 11 and leaves tracks 34 to 61, a band of 28
-tracks (1.8 um), to the stripe. At a height of 97 um the reserved third is
-about 500 tracks. The stripe needs about 350 of them over tile 7, where the
-links of the other seven tiles (210 wires) cross two copies of the time-base
-and configuration bus (126 wires) and the scan and reset wires. The tile's LEF
-abstract shows those tracks open.
+tracks (1.76 um), to the stripe. Over the height of the tile this reserves
+671 of the 2,012 M6 tracks (33.3%) in 24 bands. The stripe needs about 350 of
+them over tile 7, where the links of the other seven tiles (210 wires) cross
+two copies of the time-base and configuration bus (126 wires) and the scan and
+reset wires. The tile's LEF abstract shows those tracks open.
 
 Stripe
 ~~~~~~
 
-The eight tiles stand in one row, tile 0 at the west, with tile *k* centred at
-*x* = 100 *k* + 50 um. The plain channels between them are 10 to 12 um wide. A
-band of about 3 um above the tiles holds the 4,096 pixel input buffers, and
-each north pin stands directly above its tile pin. The spine strip, about 20
-um high, runs under the tiles and holds the relay stations and the time-base
-stages under each tile. The pair merges, packer, FIFOs, frame tracker and
-configuration decoder sit in a spine head about 30 um wide east of tile 7,
-beside the link pins. Both link ports, the time-base inputs, the clocks, the
-resets and the scan ports are on the east edge. The stripe routes on M1 to M7
-and runs its long east-west buses on its M6 tracks over the tiles. M8 and M9
-carry power only. Of the 10,000 or so stripe-level instances, 4,096 are the
-pixel buffers.
+The eight tiles stand in one row in R0, tile 0 at the west, on a pitch of 100
+um. Tile *k* has its west edge at *x* = 5.280 + 100 *k* um, which centres it
+between two bump columns. 100 um is not a whole number of M5 pitches (0.048
+um) or M6 and M7 pitches (0.064 um), so each tile is placed on the M5 track
+nearest its exact position, where its pins meet the stripe's tracks. A tile
+then stands at most 0.016 um off the 100 um grid, and the plain channels
+between tiles are 10.56 to 10.61 um wide.
 
-The outline is about 830 um wide (800 um of tiles and the spine head) and
-about 123 um high (the spine, the tile and the band). The east column of bumps
-has its centre at *x* = 825 um, and the outline must reach 833 um to hold that
-bump's 16 um landing. The outline at RTL freeze is |TBD-stripe-outline|.
+A band of about 3.3 um above the tiles holds the 4,096 pixel input buffers,
+and each north pin stands directly above its tile pin. The spine strip under
+the tiles (the tile row stands at *y* = 21.696 um) holds the relay stations
+and the time-base stages. The pair merges, packer, FIFOs, frame tracker, time
+base and configuration decoder sit in a spine head 32.5 um wide east of tile
+7, beside the link pins. Both link ports, the time-base inputs, the clocks,
+the resets and the scan ports are on the east edge. The stripe routes on M1 to
+M7 and runs its long east-west buses on its M6 tracks over the tiles. M8 and
+M9 carry power only.
+
+The architecture plan (Floorplan) estimated the stripe at 830 x 115 um, with
+about 10,000 stripe-level instances, 4,096 of them pixel buffers. The width
+is the tile row, the channel east of tile 7 and the spine head. The east
+column of bumps has its centre at *x* = 825 um, and the die must reach past
+833 um to hold that bump's 16 um landing. In whole placement sites the die is
+834.030 um wide. The height is the spine, the tile, the pixel band and the
+edges, 155.250 um, which is 40 um more than the estimate because the tile is
+taller. That height brings a third row of bumps onto the die (see Power). The
+placed stripe (commit a7f62f4) is 834.030 x 155.250 um, or 129,483 um2. Beside
+the tiles it holds 15,353 logic cells, 4,096 pixel buffers and 2,843 taps.
+
+First placement
+~~~~~~~~~~~~~~~
+
+Both levels were placed at commit a7f62f4 and timed at SS with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Tile
+     - Stripe
+   * - utilisation of the core
+     - 53.1%
+     - 74.5%, tiles included
+   * - worst setup slack, ``core_clk``
+     - -25.6 ps (TNS -36.5 ps)
+     - +164.8 ps
+   * - worst setup slack, ``link_clk``
+     -
+     - +302.8 ps
+   * - global-route overflow
+     - none
+     - none
 
 Clocking
 --------
@@ -727,27 +812,32 @@ and reaches each tile's clock pin at the centre of its south edge. The spine
 registers under a tile are clocked from the trunk with the delay that the
 tile's tree adds behind its pin. The registers on both sides of the tile
 boundary then see the clock together, which flat timing across the hierarchy
-judges. The tile's insertion delay behind its pin is budgeted at 300 ps at SS,
-and the first clock tree gives |TBD-tile-latency|. ``link_clk`` enters at the
-east edge and serves only the link halves of the two FIFOs in the spine head.
+judges. The tile's insertion delay behind its pin is budgeted at 300 ps at SS.
+The measured delay is still open and is set by the first clock tree of the
+tile. ``link_clk`` enters at the east edge and serves only the link halves of
+the two FIFOs in the spine head.
 
 Power
 -----
 
 Supply enters only at the package's bumps, on a 50 um pitch with VDD and VSS
 in a checkerboard over the whole stripe and VDD at the bump 25 um in from the
-lower-left corner. Each bump lands on a 16 um square on M9. With two rows (at
-25 and 75 um) and a tile pitch of 100 um, each tile lies under two VDD and two
-VSS bumps in the same pattern, and each rail has a bump every 70 um on the
-diagonal. The architecture plan (Main risks) puts the power density at about 2
-W/mm2, which makes IR drop the tightest budget of the design.
+lower-left corner. Each bump lands on a 16 um square on M9. The stripe is
+155.250 um high, so three rows of 17 bumps (at *y* = 25, 75 and 125 um) lie on
+it, 51 bumps in all, 26 VDD and 25 VSS. With a tile pitch of 100 um each tile
+lies under three VDD and three VSS bumps in the same pattern, and each rail
+has a bump every 70 um on the diagonal. The architecture plan (Main risks)
+puts the power density at about 2 W/mm2, which makes IR drop the tightest
+budget of the design.
 
 The stripe grid is M9 and M8 straps under the bumps, M7 straps that come down
 onto the tiles' M6 straps, and rails of its own in the spine and the bands.
 The M7 straps land on each tile M6 strap at most 20 um apart. The tile grid is
-M1 and M2 rails with M5 and M6 straps, and its M6 straps are its supply pins.
-The tile's IR analysis is fed at the M7 landing points, and the stripe's at
-points on the M9 straps under each bump's landing.
+M1 and M2 rails with M5 straps (0.12 um wide at a 5.376 um pitch) and one VDD
+and VSS pair of M6 straps (0.288 um each) in every 84-track period. Its M6
+straps are its supply pins. The tile's IR analysis is fed at the M7 landing
+points. The stripe's is fed under each bump's landing, at points on the two
+M9 straps of the bump's rail that the landing covers.
 
 The drops of the two levels add, and the 3% limit is shared out between them.
 Static drop is linear in the load current. A limit at 1.25 times the peak-load
@@ -820,10 +910,3 @@ Bench figures
      - both
      -
      - end of the power window
-
-.. |TBD-lanes| replace:: **[TBD-lanes]**
-.. |TBD-cells| replace:: **[TBD-cells]**
-.. |TBD-flops| replace:: **[TBD-flops]**
-.. |TBD-tile-outline| replace:: **[TBD-tile-outline]**
-.. |TBD-stripe-outline| replace:: **[TBD-stripe-outline]**
-.. |TBD-tile-latency| replace:: **[TBD-tile-latency]**
