@@ -100,3 +100,6 @@ No run has reached detailed routing yet, so there is no DRC count.
      - -
      - -
      - 21 of 30 mutants caught
+
+The checks that the project writes were each seen to fail on a bad input, as
+`005_own_checks <005_own_checks.rst>`__ records.
