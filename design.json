@@ -64,6 +64,7 @@
       "+test=link_reset",
       "+test=config",
       "+test=backpressure",
+      "+test=ranker",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -54,7 +54,7 @@ argument of the bench.
      - Only unmasked pixels at or above the bind threshold are candidates.
        Lanes left over stay unbound, capture nothing and report unbound.
      - ``tile:ranker`` (4 unmasked pixels, all masked, 7 pixels over the
-       threshold), ``stripe:config`` (only pixels 64 to 67 unmasked, then all masked, by packets)
+       threshold), ``stripe:config`` (only pixels 64 to 67 unmasked, then all masked, by packets), ``stripe:ranker``
    * - DR-4
      - medium
      - A mask update split by a frame-end marker runs a frame with a mask
@@ -65,7 +65,7 @@ argument of the bench.
        header. Writes go to staging registers, a one-cycle commit reaches
        every addressed tile at the same edge, and a frame end applies only
        committed values.
-     - ``tile:config``, ``stripe:config`` (a packet across a frame end, a broadcast, malformed and truncated packets), ``stripe:core_reset`` and ``stripe:link_reset`` (reset in mid-packet)
+     - ``tile:config``, ``stripe:config`` (a packet across a frame end, a packet issued across a marker taken whole or not at all, a broadcast, malformed and truncated packets), ``stripe:core_reset`` and ``stripe:link_reset`` (reset in mid-packet)
    * - DR-5
      - medium
      - A tile output registered on ``ev_ready`` at both sides of the boundary

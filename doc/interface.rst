@@ -153,7 +153,8 @@ Event word and event merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile offers one event per cycle on ``ev_valid``/``ev_data``. Lanes are
-served round-robin, so the order between lanes is free. The order within one
+served round-robin: once a lane holds an event, at most ``LANES`` - 1 events of
+other lanes leave before it. Beyond that the order between lanes is free. The order within one
 lane is the order of its queue and statuses as given above. ``ev_ready`` drives
 the enable of the output register directly, so the tile can transfer one event
 at every edge at which ``ev_ready`` is high. While ``ev_ready`` is high and any

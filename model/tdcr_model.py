@@ -21,6 +21,7 @@ def package_value(name):
 
 # sizes and formats
 PIXELS = 128
+GROUP_PIXELS = 16
 LANES = package_value("LANES")
 PHASE_BITS = 3
 COUNT_MAX = 1023
@@ -770,9 +771,111 @@ def ranker_cases():
     return cases
 
 
+SHORT_PASS = 24
+
+
+def extraction_sides(chosen):
+    """Pixels that the ranker takes from the low end and from the high end of its set, two per step."""
+    remaining = sorted(chosen)
+    low, high = set(), set()
+    while remaining:
+        low.add(remaining.pop(0))
+        if remaining:
+            high.add(remaining.pop())
+    return low, high
+
+
+def extraction_cases(rng):
+    """Short passes in which every pixel leaves the set once as the lowest and once as the highest."""
+    sets = []
+    half = LANES // 2
+    first = 0
+    while True:
+        sets.append(list(range(first, first + LANES)))
+        if first + LANES >= PIXELS:
+            break
+        first = min(first + half, PIXELS - LANES)
+    for size in range(1, LANES):
+        sets.append(list(range(size)))
+        sets.append(list(range(PIXELS - size, PIXELS)))
+    low_needed = set(range(PIXELS))
+    high_needed = set(range(1, PIXELS))
+    cases = []
+    for chosen in sets:
+        low, high = extraction_sides(chosen)
+        if not (low & low_needed or high & high_needed):
+            continue
+        low_needed -= low
+        high_needed -= high
+        base = rng.randrange(2, 12)
+        counts = [0] * PIXELS
+        for pixel in chosen:
+            counts[pixel] = base + rng.randrange(3)
+        cases.append((counts, 0, 1, "extraction of pixels %d to %d" % (min(chosen), max(chosen))))
+    if low_needed or high_needed:
+        raise ValueError("extraction cases leave pixels %s" % sorted(low_needed | high_needed))
+    return cases
+
+
+def tie_cases(rng):
+    """Short passes whose tie quota runs out inside each group, after none, some or most of it."""
+    cases = []
+    for group in range(PIXELS // GROUP_PIXELS):
+        for kind in ("none", "some", "most", "exact"):
+            if group == 0 and kind in ("some", "most"):
+                continue
+            cutoff = rng.randrange(3, 12)
+            counts = [0] * PIXELS
+            above = rng.randrange(0, LANES - 1)
+            quota = LANES - above
+            below = {"none": 0, "some": rng.randrange(1, quota) if quota > 1 else 0,
+                     "most": quota - 1, "exact": 0}[kind]
+            if group == 0:
+                below = 0
+            members = list(range(group * GROUP_PIXELS, (group + 1) * GROUP_PIXELS))
+            earlier = list(range(group * GROUP_PIXELS))
+            later = list(range((group + 1) * GROUP_PIXELS, PIXELS))
+            if kind == "exact":
+                inside = min(quota, GROUP_PIXELS)
+                below = quota - inside
+                if below > len(earlier):
+                    continue
+            else:
+                inside = min(quota - below + rng.randrange(1, 5), GROUP_PIXELS)
+            for pixel in rng.sample(earlier, below):
+                counts[pixel] = cutoff
+            for pixel in rng.sample(members, inside):
+                counts[pixel] = cutoff
+            for pixel in rng.sample(later, min(len(later), rng.randrange(0, 12))):
+                counts[pixel] = cutoff
+            free = [p for p in range(PIXELS) if counts[p] == 0]
+            for pixel in rng.sample(free, above):
+                counts[pixel] = cutoff + rng.randrange(1, 6)
+            free = [p for p in range(PIXELS) if counts[p] == 0]
+            for pixel in rng.sample(free, rng.randrange(0, 20)):
+                counts[pixel] = rng.randrange(1, cutoff)
+            cases.append((counts, 0, 1, "tie quota of %d runs out in group %d (%s)" % (quota, group, kind)))
+    return cases
+
+
+def random_short_cases(rng, count):
+    cases = []
+    for index in range(count):
+        values = rng.sample(range(0, 18), rng.randrange(2, 6))
+        counts = [rng.choice(values) for _ in range(PIXELS)]
+        mask = 0
+        if index >= count - 4:
+            for pixel in range(PIXELS):
+                if rng.random() < 0.25:
+                    mask |= 1 << pixel
+        cases.append((counts, mask, rng.randrange(0, 5), "few count values, many ties"))
+    return cases
+
+
 def ranker_run():
-    run = Run("ranker", "ranking cases: ties, DR-3 masks, thresholds, saturation; the mask in force "
-              "during a pass is the previous case's")
+    run = Run("ranker", "ranking cases: ties, DR-3 masks, thresholds, saturation; then short passes that "
+              "take every pixel through the extraction from both ends and end the tie quota in every "
+              "group; the mask in force during a pass is the previous case's")
     edge = start_run(run)
     run.at(edge, "shot", 1, 4)
     run.at(edge, "coarse", 1)
@@ -782,6 +885,18 @@ def ranker_run():
         marker = start + length
         registers = mask_words(mask) + [(ADDR_BIND_THRESHOLD, threshold)]
         count_pass(run, marker, counts, registers, start=start)
+        start = marker + REBIND_CYCLES
+
+    # short passes: the tile needs no marker spacing beyond its ranking
+    rng = random.Random(23)
+    short = [([0] * PIXELS, 0, 1, "clear the mask of the last long pass")]
+    short += extraction_cases(rng) + tie_cases(rng) + random_short_cases(rng, 16)
+    for counts, mask, threshold, _ in short:
+        if max(counts) >= SHORT_PASS:
+            raise ValueError("a short pass holds counts below %d" % SHORT_PASS)
+        marker = start + SHORT_PASS
+        registers = mask_words(mask) + [(ADDR_BIND_THRESHOLD, threshold)]
+        count_pass(run, marker, counts, registers, start=start, write_at=start + 2)
         start = marker + REBIND_CYCLES
     run.at(start, "hits", 2, run.table([30 + (pixel % 7) for pixel in range(PIXELS)]))
     run.at(start + 300, "marker", 0)
@@ -815,20 +930,29 @@ def ready_run():
 
 
 def hold_run():
-    run = Run("hold", "output held off across two frame ends, then across three (overrun merge)")
+    run = Run("hold", "output held off across two frame ends, then across three (overrun merge) in both status "
+              "slots, and released as a held status meets the next frame's close")
     edge = start_run(run)
     run.at(edge, "shot", 1, 2)
     run.at(edge, "coarse", 1)
     rng = random.Random(5)
     run.at(edge, "hits", 3, run.table([rng.randrange(100, 256) for _ in range(PIXELS)]))
-    for marker in (300, 600, 900, 1200, 1500, 1800, 2100, 2400, 2700):
+    for marker in range(300, 4900, 300):
         run.at(marker, "marker", 0)
     run.at(500, "ready", 0)
     run.at(1000, "ready", 1)
     run.at(1420, "ready", 0)
     run.at(2200, "ready", 1)
-    run.at(2800, "hits", 0, 0)
-    run.end = 3300
+
+    # three frame ends again, one status later, so that the merge lands in the other status slot
+    run.at(2720, "ready", 0)
+    run.at(3360, "ready", 1)
+
+    # one status held over a frame end, then sent as the next frame closes
+    run.at(3700, "ready", 0)
+    run.at(4190, "ready", 1)
+    run.at(4900, "hits", 0, 0)
+    run.end = 5400
     return run
 
 
@@ -936,7 +1060,8 @@ def config_run():
 
 
 def reset_run():
-    run = Run("reset", "reset alone in mid-traffic, with a write or a marker at the first edge after it")
+    run = Run("reset", "reset alone in mid-traffic, with a write or a marker at the first edge after it, "
+              "and inside a blanked frame")
     edge = start_run(run)
     rng = random.Random(13)
     density = run.table([rng.randrange(60, 256) for _ in range(PIXELS)])
@@ -980,9 +1105,18 @@ def reset_run():
     run.at(2024, "hits", 3, density)
     run.at(2030, "ready", 1)
     run.at(2300, "marker", 0)
-    run.at(2600, "marker", 0)
+
+    # two-cycle reset inside a blanked frame, while its blank flag is still on the way to the lanes
+    run.at(2600, "marker", 1)
+    run.at(2700, "reset", 2)
     run.at(2700, "hits", 0, 0)
-    run.end = 3000
+    run.at(2700, "shot", 0, 0)
+    run.at(2714, "shot", 1, 3)
+    run.at(2714, "hits", 3, density)
+    run.at(3000, "marker", 0)
+    run.at(3300, "marker", 0)
+    run.at(3400, "hits", 0, 0)
+    run.end = 3700
     return run
 
 

@@ -224,6 +224,16 @@ module stripe_tb;
   int lane_pixel [RING][TILES][LANES];
   int pixel_lane [RING][TILES][PIXELS];
   int fr_window [RING][TILES];
+
+  // A probe packet may commit on either side of a marker, so its frame keeps a second binding, with the packet
+  // applied, until the first event shows which one the tiles took.
+  bit fr_either [RING];
+  bit alt_bound [RING][TILES][LANES];
+  int alt_pixel [RING][TILES][LANES];
+  int alt_lane [RING][TILES][PIXELS];
+  int alt_window [RING][TILES];
+  logic [31:0] alt_mask [RING][TILES][4];
+
   // Pad the lane dimension to a power of two. Under Verilator 5.046 a method
   // of a queue indexed through a dimension of any other size acts on a copy
   // made for the bounds check, so pushes and pops are lost.
@@ -271,6 +281,9 @@ module stripe_tb;
   int packet_length [$];
   logic [511:0] packet_data [$];
   real packet_time [$];
+  bit packet_probe [$];
+  bit probe_packets = 1'b0;
+  int probe_outcomes [$];
   real discard_time [$];
   real last_check_time = -1.0e9;
   int flush_timeout = int'(FLUSH_TIMEOUT_DEFAULT);
@@ -290,6 +303,20 @@ module stripe_tb;
   longint ignored_markers = 0;
   longint blank_decided = 0;
   longint events_lost = 0;
+
+  // follow each lane's queue and the merge order from the port view
+  localparam int ORDER_RING = 256;
+  real queued_arrival [TILES][LANES][QUEUE_DEPTH];
+  int queued_count [TILES][LANES];
+  int stamp_uses [longint];
+  longint close_edge [RING];
+  longint order_capture [TILES][ORDER_RING];
+  longint order_count [TILES];
+  longint order_base [TILES];
+  longint order_last [TILES][LANES];
+  longint drop_checks = 0;
+  longint drop_checks_skipped = 0;
+  longint order_checks = 0;
 
   // collect the figures
   bit fill_enable = 1'b0;
@@ -318,6 +345,65 @@ module stripe_tb;
     return 1'b0;
   endfunction
 
+  // Candidates of one lane and frame that share a stamp can stand for each other, so their drops are not judged.
+  function automatic longint stamp_key(int frame, int k, int lane, logic [TIME_BITS-1:0] stamp);
+    return (longint'(frame & 32'hFFFF) << 32) | (longint'(k) << 27) | (longint'(lane) << 22) | longint'(stamp);
+  endfunction
+
+  // forget the queues and the merge order, as a core reset clears them
+  function automatic void clear_queues();
+    stamp_uses.delete();
+    for (int k = 0; k < TILES; k++) begin
+      order_count[k] = 0;
+      order_base[k] = 0;
+      for (int i = 0; i < LANES; i++) begin
+        queued_count[k][i] = 0;
+        order_last[k][i] = -1;
+      end
+    end
+  endfunction
+
+  // A drop means a full queue at the capture edge, so the four hits queued before it cannot have reached the link
+  // by then.
+  function automatic void check_drop(int k, int lane, int frame, candidate_t item);
+    real captured = edge_time(item.sample + longint'(CAPTURE_STAGE));
+    int oldest = queued_count[k][lane] % QUEUE_DEPTH;
+    if (damaged(frame) || stamp_uses[stamp_key(frame, k, lane, item.stamp)] > 1) begin
+      drop_checks_skipped++;
+      return;
+    end
+    drop_checks++;
+    if (queued_count[k][lane] < QUEUE_DEPTH || queued_arrival[k][lane][oldest] < captured)
+      fail($sformatf("tile %0d lane %0d dropped the candidate of sample %0d in frame %0d with room in its queue",
+                     k, lane, item.sample, frame));
+  endfunction
+
+  function automatic void note_queued(int k, int lane, real now);
+    queued_arrival[k][lane][queued_count[k][lane] % QUEUE_DEPTH] = now;
+    queued_count[k][lane]++;
+  endfunction
+
+  // Round robin: while a lane holds an event, at most LANES - 1 events of other lanes leave the tile before it.
+  // Every event captured after it left while it waited, whatever the tile's output timing was.
+  function automatic void check_order(int k, int lane, longint captured, string what);
+    longint first = order_last[k][lane] + 1;
+    int later = 0;
+    if (first < order_base[k])
+      first = order_base[k];
+    if (first < order_count[k] - longint'(ORDER_RING))
+      first = order_count[k] - longint'(ORDER_RING);
+    for (longint n = first; n < order_count[k]; n++)
+      if (order_capture[k][n % ORDER_RING] > captured)
+        later++;
+    order_checks++;
+    if (later > LANES - 1)
+      fail($sformatf("tile %0d lane %0d: %0d events of other lanes, captured after its %s, left the tile before it",
+                     k, lane, later, what));
+    order_capture[k][order_count[k] % ORDER_RING] = captured;
+    order_last[k][lane] = order_count[k];
+    order_count[k]++;
+  endfunction
+
   function automatic void clear_slot(int slot);
     fr_number[slot] = -1;
     fr_started[slot] = 1'b0;
@@ -325,6 +411,7 @@ module stripe_tb;
     fr_ended[slot] = 1'b0;
     fr_ignored[slot] = 1'b0;
     fr_blank_pending[slot] = 1'b0;
+    fr_either[slot] = 1'b0;
     events_seen[slot] = 0;
     for (int k = 0; k < TILES; k++) begin
       fr_window[slot][k] = MAX_COARSE;
@@ -385,31 +472,47 @@ module stripe_tb;
     end
   endfunction
 
-  // Apply every packet whose commit lies clearly before the marker accepted at marker_time.
-  function automatic void apply_commits(real marker_time);
+  // write the oldest checked packet and its commit into the staging and shadow copies
+  function automatic void apply_front_packet();
+    for (int k = 0; k < TILES; k++)
+      if (packet_tiles[0][k]) begin
+        for (int j = 0; j < packet_length[0]; j++)
+          tile_write(k, int'(8'(packet_address[0] + j)), packet_data[0][32*j +: 32]);
+        tile_write(k, 255, '0);
+      end
+  endfunction
+
+  // Apply every packet whose commit lies clearly before the marker accepted at marker_time. Returns 1 when a
+  // probe packet is left whose commit may fall on either side of it.
+  function automatic bit apply_commits(real marker_time);
     while (packet_time.size() > 0) begin
       real checked = packet_time[0];
-      logic [7:0] tiles = packet_tiles[0];
-      logic [7:0] address = packet_address[0];
-      int length = packet_length[0];
-      logic [511:0] data = packet_data[0];
       if (checked > marker_time + AFTER_NS)
         break;
-      if (checked > marker_time - COMMIT_NS)
+      if (checked > marker_time - COMMIT_NS) begin
+        if (packet_probe[0])
+          return 1'b1;
         fail($sformatf("bench: a packet checked %0.1f ns before a frame marker may commit on either side of it",
                        marker_time - checked));
+      end
+      apply_front_packet();
       void'(packet_time.pop_front());
       void'(packet_tiles.pop_front());
       void'(packet_address.pop_front());
       void'(packet_length.pop_front());
       void'(packet_data.pop_front());
-      for (int k = 0; k < TILES; k++)
-        if (tiles[k]) begin
-          for (int j = 0; j < length; j++)
-            tile_write(k, int'(8'(address + j)), data[32*j +: 32]);
-          tile_write(k, 255, '0);
-        end
+      void'(packet_probe.pop_front());
       packets_applied++;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_binding(int slot, int k);
+    for (int p = 0; p < PIXELS; p++)
+      pixel_lane[slot][k][p] = -1;
+    for (int i = 0; i < LANES; i++) begin
+      lane_bound[slot][k][i] = 1'b0;
+      lane_pixel[slot][k][i] = 0;
     end
   endfunction
 
@@ -481,7 +584,34 @@ module stripe_tb;
   // Freeze the counts, activate the committed registers and rank.
   function automatic void tile_marker(real marker_time, int frame);
     int slot = slot_of(frame);
-    apply_commits(marker_time);
+    if (apply_commits(marker_time)) begin
+      logic [31:0] saved_mask [TILES][4] = shadow_mask;
+      int saved_threshold [TILES] = shadow_threshold;
+      int saved_window [TILES] = shadow_window;
+      logic [31:0] saved_stage_mask [TILES][4] = stage_mask;
+      int saved_stage_threshold [TILES] = stage_threshold;
+      int saved_stage_window [TILES] = stage_window;
+      apply_front_packet();
+      for (int k = 0; k < TILES; k++) begin
+        rank_tile(k, slot);
+        alt_window[slot][k] = shadow_window[k];
+        alt_mask[slot][k] = shadow_mask[k];
+        for (int i = 0; i < LANES; i++) begin
+          alt_bound[slot][k][i] = lane_bound[slot][k][i];
+          alt_pixel[slot][k][i] = lane_pixel[slot][k][i];
+        end
+        for (int p = 0; p < PIXELS; p++)
+          alt_lane[slot][k][p] = pixel_lane[slot][k][p];
+        clear_binding(slot, k);
+      end
+      shadow_mask = saved_mask;
+      shadow_threshold = saved_threshold;
+      shadow_window = saved_window;
+      stage_mask = saved_stage_mask;
+      stage_threshold = saved_stage_threshold;
+      stage_window = saved_stage_window;
+      fr_either[slot] = 1'b1;
+    end
     for (int k = 0; k < TILES; k++) begin
       rank_tile(k, slot);
       fr_window[slot][k] = shadow_window[k];
@@ -507,6 +637,7 @@ module stripe_tb;
     int previous = slot_of(current_frame);
     int slot = slot_of(bind_frame);
     fr_closed[previous] = 1'b1;
+    close_edge[previous] = core_edge + longint'(CAPTURE_STAGE);
     if (fr_blank_pending[previous])
       carry_blanked(previous);
     current_frame = bind_frame;
@@ -548,12 +679,15 @@ module stripe_tb;
           if (px_hit[q]) begin
             if (!coarse_known)
               fail("bench: a bound lane sees a hit before the first shot after reset");
+            if (fr_either[slot])
+              fail("bench: a candidate in a frame whose binding waits for its first event");
             if (coarse < active_window[k]) begin
               candidate_t item;
               item.sample = core_edge;
               item.stamp = {16'(coarse), px_phase[3*q +: 3]};
               candidates[slot][k][i].push_back(item);
               candidate_count[slot][k][i]++;
+              stamp_uses[stamp_key(current_frame, k, i, item.stamp)]++;
               armed[k][i] = 1'b0;
             end
           end
@@ -647,8 +781,10 @@ module stripe_tb;
     packet_length.delete();
     packet_data.delete();
     packet_time.delete();
+    packet_probe.delete();
     discard_time.delete();
     flush_timeout = int'(FLUSH_TIMEOUT_DEFAULT);
+    clear_queues();
     epoch_ready = 1'b1;
   endfunction
 
@@ -672,6 +808,7 @@ module stripe_tb;
         matched = 1'b1;
         break;
       end
+      check_drop(k, lane, frame, item);
     end
     if (!matched) begin
       fail($sformatf("hit from tile %0d pixel %0d of frame %0d with stamp %0d.%0d matches no candidate of lane %0d",
@@ -680,6 +817,8 @@ module stripe_tb;
     end
     hits_seen[slot][k][lane]++;
     hits_checked++;
+    note_queued(k, lane, now);
+    check_order(k, lane, item.sample + longint'(CAPTURE_STAGE), "hit");
     if (first_hit_order[slot][k][lane] < 0)
       first_hit_order[slot][k][lane] = event_order;
     last_single_latency = now - edge_time(item.sample);
@@ -727,6 +866,48 @@ module stripe_tb;
     status_spans[slot][k][lane] = event_word[STATUS_SPANS_BLANK];
     status_order[slot][k][lane] = event_order;
     statuses_checked++;
+    check_order(k, lane, close_edge[slot], "status");
+    while (candidates[slot][k][lane].size() > 0)
+      check_drop(k, lane, frame, candidates[slot][k][lane].pop_front());
+  endfunction
+
+  // does an event fit the binding without the probe packet, or with it
+  function automatic bit binding_fits(int slot, int k, logic [EVENT_BITS-1:0] event_word, bit with_packet);
+    int pixel = int'(event_word[EV_PARITY-1:EV_PIXEL_LSB]);
+    if (event_word[EV_KIND] && event_word[STATUS_UNBOUND])
+      return pixel < LANES && !(with_packet ? alt_bound[slot][k][pixel] : lane_bound[slot][k][pixel]);
+    return (with_packet ? alt_lane[slot][k][pixel] : pixel_lane[slot][k][pixel]) >= 0;
+  endfunction
+
+  // The first event that fits one binding alone decides it for every tile, since the commit reaches them all at
+  // one edge.
+  function automatic void resolve_either(int k, int slot, int frame, logic [EVENT_BITS-1:0] event_word);
+    bit without_packet = binding_fits(slot, k, event_word, 1'b0);
+    bit with_packet = binding_fits(slot, k, event_word, 1'b1);
+    if (without_packet == with_packet)
+      return;
+    fr_either[slot] = 1'b0;
+    if (with_packet)
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < LANES; i++) begin
+          lane_bound[slot][t][i] = alt_bound[slot][t][i];
+          lane_pixel[slot][t][i] = alt_pixel[slot][t][i];
+        end
+        for (int p = 0; p < PIXELS; p++)
+          pixel_lane[slot][t][p] = alt_lane[slot][t][p];
+        fr_window[slot][t] = alt_window[slot][t];
+        if (frame == current_frame) begin
+          active_window[t] = alt_window[slot][t];
+          count_mask[t] = alt_mask[slot][t];
+        end else if (frame == bind_frame && bind_at >= 0) begin
+          next_mask[t] = alt_mask[slot][t];
+        end
+      end
+    probe_outcomes.push_back(int'(with_packet));
+    if (with_packet)
+      note($sformatf("frame %0d: tile %0d shows that the marker applied all of the packet issued across it", frame, k));
+    else
+      note($sformatf("frame %0d: tile %0d shows that the marker applied none of the packet issued across it", frame, k));
   endfunction
 
   function automatic void receive_event(int k, logic [EVENT_BITS-1:0] event_word, real now);
@@ -740,6 +921,8 @@ module stripe_tb;
       return;
     end
     events_seen[slot]++;
+    if (fr_either[slot])
+      resolve_either(k, slot, frame, event_word);
     if (!event_word[EV_KIND])
       receive_hit(k, slot, frame, event_word, now);
     else
@@ -985,6 +1168,7 @@ module stripe_tb;
         packet_length.push_back(decoder_taken);
         packet_data.push_back(decoder_data);
         packet_time.push_back($realtime);
+        packet_probe.push_back(probe_packets);
       end
     end
   endfunction
@@ -1042,6 +1226,8 @@ module stripe_tb;
       damage_low.push_back(last_marker + 1);
       damage_high.push_back(current_frame + 1);
     end
+    for (int k = 0; k < TILES; k++)
+      order_base[k] = order_count[k];
   end
 
   always @(posedge link_rst_n) begin
@@ -1096,6 +1282,8 @@ module stripe_tb;
   logic [LINK_BITS-1:0] previous_data = '0;
 
   bit link_started = 1'b0;
+  bit watch_full = 1'b0;
+  bit full_pointers [CFG_FIFO_DEPTH];
 
   always @(negedge link_clk) begin
     case (link_started ? ready_mode : READY_LOW)
@@ -1141,6 +1329,10 @@ module stripe_tb;
     previous_valid = seen_valid;
     previous_ready = olink_ready;
     previous_data = seen_data;
+
+    // note the write pointer, counted since reset, at which the configuration FIFO is full
+    if (watch_full && dlink_valid && !seen_ready && core_rst_n && link_rst_n)
+      full_pointers[dlink_since_reset % CFG_FIFO_DEPTH] = 1'b1;
 
     if (dlink_valid && seen_ready) begin
       void'(dlink_words.pop_front());
@@ -1342,6 +1534,15 @@ module stripe_tb;
     end
   endtask
 
+  // dlink_ready returns once both halves of the configuration FIFO have left reset
+  task automatic ready_after_reset(string which);
+    real start = $realtime;
+    while (!seen_ready && $realtime - start < RECOVER_NS)
+      link_tick(1);
+    if (!seen_ready)
+      fail($sformatf("dlink_ready still low %0.0f ns after the %s reset ends", RECOVER_NS, which));
+  endtask
+
   task automatic quiet_after_reset();
     int saved_period = shot_period;
     int saved_mode = px_mode;
@@ -1432,6 +1633,8 @@ module stripe_tb;
   task automatic finish_run();
     note($sformatf("summary: %0d frames checked (%0d blanked), %0d hits, %0d statuses, %0d drop counts, %0d words",
                    frames_checked, blanked_frames, hits_checked, statuses_checked, drops_checked, words_delivered));
+    note($sformatf("summary: %0d drops checked against the queue (%0d left out for repeated stamps or link resets), %0d events checked for round-robin order",
+                   drop_checks, drop_checks_skipped, order_checks));
     note($sformatf("summary: %0d packets applied, %0d discarded, %0d markers ignored, %0d blanked flags decided by the port view, %0d events lost in link resets",
                    packets_applied, packets_discarded, ignored_markers, blank_decided, events_lost));
     $display("FIGURE cycles %0d", core_edge);
@@ -1647,6 +1850,29 @@ module stripe_tb;
     tick(299);
     frame_end();
     expect_checked(key, "no stale words after a one-cycle core reset in traffic");
+
+    // Pulse core_rst_n inside a blanked frame, while the time base still carries its blank flag to the lanes. The
+    // first statuses after the reset span no blanked frame.
+    note("one-cycle core_rst_n pulse inside a blanked frame");
+    ready_mode = READY_LOW;
+    traffic(6, 8, 10, 16, 96);
+    tick(100);
+    frame_end();
+    tick(299);
+    frame_end();
+    tick(120);
+    held.delete();
+    pulse_reset(1'b1, 1, held);
+    ready_mode = READY_HIGH;
+    traffic(6, 8, 10, 16, 96);
+    tick(200);
+    frame_end();
+    key = accepted;
+    tick(299);
+    frame_end();
+    tick(299);
+    frame_end();
+    expect_checked(key, "statuses after a core reset in a blanked frame");
     drain();
   endtask
 
@@ -1787,6 +2013,31 @@ module stripe_tb;
     tick(299);
     frame_end();
     expect_checked(key, "checked packet issued whole across a link reset");
+    drain();
+
+    // test_mode holds every clock gate open and takes each port reset past its synchroniser. With no traffic and
+    // no marker the open gates move no word to the ports, so the resets are checked as in function mode.
+    note("test_mode high: a link reset and a core reset, no traffic");
+    test_mode = 1'b1;
+    tick(20);
+    held.delete();
+    pulse_reset(1'b0, 12, held);
+    ready_after_reset("link");
+    pulse_reset(1'b1, 12, held);
+    ready_after_reset("core");
+    test_mode = 1'b0;
+
+    // Leave test mode through a reset of both domains, which returns the registers that the open gates loaded.
+    note("test_mode low again: both domains reset, then one checked frame");
+    pulse_reset(1'b1, 12, held);
+    pulse_reset(1'b0, 12, held);
+    traffic(6, 8, 10, 16, 96);
+    tick(200);
+    frame_end();
+    key = accepted;
+    tick(299);
+    frame_end();
+    expect_checked(key, "traffic after leaving test mode");
     drain();
   endtask
 
@@ -1939,6 +2190,104 @@ module stripe_tb;
     expect_checked(key, "saturated counts tie and go to the lower index");
     tick(20);
 
+    // Send long packets back to back. Each keeps the decoder busy while the next one arrives, so the configuration
+    // FIFO fills, and a packet of 17 words moves the fill point on by one write pointer. Each writes the defaults.
+    note("long packets back to back: the configuration FIFO fills at every write pointer");
+    foreach (full_pointers[j])
+      full_pointers[j] = 1'b0;
+    watch_full = 1'b1;
+    for (int n = 0; n <= CFG_FIFO_DEPTH; n++) begin
+      logic [31:0] data [$];
+      data = '{32'h0, 32'h0, 32'h0, 32'h0, 32'd1, 32'hFFFF};
+      while (data.size() < CFG_MAX_LENGTH - 1)
+        data.push_back(32'h0BAD_0000 + 32'(n));
+      send_packet(8'hFF, ADDR_MASK0, data);
+    end
+    wait_dlink_idle();
+    watch_full = 1'b0;
+    begin
+      string seen = "";
+      bit every = 1'b1;
+      foreach (full_pointers[j]) begin
+        seen = {seen, full_pointers[j] ? "F" : "-"};
+        every &= full_pointers[j];
+      end
+      note($sformatf("dlink_ready low with a word offered, by write pointer modulo %0d: %s", CFG_FIFO_DEPTH, seen));
+      if (!every)
+        fail("bench: the long packets do not fill the configuration FIFO at every write pointer");
+    end
+    tick(60);
+    frame_end();
+    key = accepted;
+    tick(299);
+    frame_end();
+    expect_checked(key, "long packets through a full configuration FIFO");
+    tick(20);
+
+    // Issue a packet across a frame marker, at delays that move the marker over the packet's writes and past its
+    // commit. Its first word masks pixels 0 to 11, so pixels 40 to 51 take the lanes where the marker applies it.
+    // Every tile must take all of the packet or none of it. The pass after the marker carries no hit, so the next
+    // frame binds nothing either way, and a second packet clears the mask before the next probe.
+    note("packets issued across a frame marker: every tile takes all of each or none");
+    probe_packets = 1'b1;
+    probe_outcomes.delete();
+    px_always = '0;
+    px_half = '0;
+    px_quarter = '0;
+    px_sparse = '0;
+    for (int k = 0; k < TILES; k++)
+      for (int p = 0; p < LANES; p++) begin
+        px_always[k * PIXELS + p] = 1'b1;
+        px_half[k * PIXELS + 40 + p] = 1'b1;
+      end
+    shot_period = 0;
+    px_mode = PX_PROFILE;
+    frame_end();
+    for (int delay = 0; delay <= 60; delay += 10) begin
+      longint taken_before;
+      while (core_edge < last_accept + longint'(MIN_MARKER_SPACING) + 4)
+        tick(1);
+      words.delete();
+      packet_words(words, 8'hFF, ADDR_MASK0, '{32'h0000_0FFF, 32'h0, 32'h0, 32'h0, 32'd1, 32'hFFFF, 32'h0, 32'h0,
+                                               32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0});
+      taken_before = dlink_accepted;
+      foreach (words[j])
+        dlink_words.push_back(words[j]);
+      while (dlink_accepted < taken_before + longint'(words.size()))
+        link_tick(1);
+      tick(delay);
+      frame_end_raw(marker_edge);
+      tick(8);
+      px_mode = PX_OFF;
+      tick(100);
+      send_packet(8'hFF, ADDR_MASK0, '{32'h0});
+      wait_dlink_idle();
+      frame_end();
+      tick(TB_DEPTH + REBIND_CYCLES);
+      px_mode = PX_PROFILE;
+    end
+    px_mode = PX_OFF;
+    tick(MIN_MARKER_SPACING);
+    frame_end();
+    wait_marker(accepted - 1);
+    probe_packets = 1'b0;
+    begin
+      string seen = "";
+      bit ordered = 1'b1;
+      foreach (probe_outcomes[j]) begin
+        seen = {seen, probe_outcomes[j] ? "A" : "-"};
+        if (j > 0 && probe_outcomes[j - 1] > probe_outcomes[j])
+          ordered = 1'b0;
+      end
+      note($sformatf("probe markers 0 to 60 cycles after the check word: %s (A: the packet applied)", seen));
+      if (probe_outcomes.size() != 7)
+        fail($sformatf("bench: %0d of 7 probe frames were decided", probe_outcomes.size()));
+      else if (!ordered)
+        fail("a later probe marker applied less of its packet than an earlier one");
+      else if (probe_outcomes[0] != 0 || probe_outcomes[6] != 1)
+        fail("bench: the probe markers do not straddle the commit");
+    end
+
     // time a lone event under two FLUSH_TIMEOUT values
     note("FLUSH_TIMEOUT 200, then 16: latency of a lone event");
     bind_single(3, 100);
@@ -2013,6 +2362,25 @@ module stripe_tb;
     tick(399);
     frame_end();
 
+    // Hold it off again after one more status from every lane, so that the pending status sits in the other of
+    // its lane's two slots when the next frame closes.
+    tick(399);
+    frame_end();
+    note("olink_ready held low across two frame ends, one status later");
+    tick(150);
+    ready_mode = READY_LOW;
+    tick(249);
+    frame_end();
+    tick(399);
+    frame_end();
+    tick(149);
+    ready_mode = READY_HIGH;
+    note("olink_ready high again");
+    tick(249);
+    frame_end();
+    tick(399);
+    frame_end();
+
     // toggle olink_ready at random
     note("olink_ready toggling at random, half the time high");
     ready_mode = READY_RANDOM;
@@ -2043,6 +2411,88 @@ module stripe_tb;
     frame_end_raw(marker_edge);
     tick(134);
     frame_end();
+    drain();
+  endtask
+
+  // Choose runs of pixels that take every pixel through the ranker's extraction from the low end and from the high
+  // end. The ranker places two pixels per step, the lowest and the highest left, so the lower half of a run of n
+  // pixels leaves from the low end.
+  task automatic extraction_sets(ref int first [$], ref int size [$]);
+    bit low_needed [PIXELS];
+    bit high_needed [PIXELS];
+    int start [$];
+    int length [$];
+    int block = 0;
+    for (int p = 0; p < PIXELS; p++) begin
+      low_needed[p] = 1'b1;
+      high_needed[p] = p > 0;
+    end
+    forever begin
+      start.push_back(block);
+      length.push_back(LANES);
+      if (block + LANES >= PIXELS)
+        break;
+      block = block + LANES / 2 < PIXELS - LANES ? block + LANES / 2 : PIXELS - LANES;
+    end
+    for (int n = 1; n < LANES; n++) begin
+      start.push_back(0);
+      length.push_back(n);
+      start.push_back(PIXELS - n);
+      length.push_back(n);
+    end
+    foreach (start[c]) begin
+      int low_count = (length[c] + 1) / 2;
+      bit useful = 1'b0;
+      for (int p = start[c]; p < start[c] + length[c]; p++)
+        if (p < start[c] + low_count ? low_needed[p] : high_needed[p])
+          useful = 1'b1;
+      if (!useful)
+        continue;
+      for (int p = start[c]; p < start[c] + length[c]; p++)
+        if (p < start[c] + low_count)
+          low_needed[p] = 1'b0;
+        else
+          high_needed[p] = 1'b0;
+      first.push_back(start[c]);
+      size.push_back(length[c]);
+    end
+    for (int p = 0; p < PIXELS; p++)
+      if (low_needed[p] || high_needed[p])
+        fail($sformatf("bench: the extraction sets leave pixel %0d", p));
+  endtask
+
+  // Each set hits only in the first sample of a counting pass, so its pixels tie at count 1 and the first-sample
+  // count decides the binding. A full set has one more tied pixel above it, so the tie quota runs out inside it.
+  task automatic test_ranker();
+    int first [$];
+    int size [$];
+    int count;
+    longint marker_edge;
+    ready_mode = READY_HIGH;
+    begin_run();
+    extraction_sets(first, size);
+    count = first.size();
+    note($sformatf("%0d pixel sets, each tile takes all of them in its own order", count));
+    px_mode = PX_OFF;
+    shot_period = 0;
+    tick(MIN_MARKER_SPACING);
+    frame_end_raw(marker_edge);
+    for (int j = 0; j <= count; j++) begin
+      while (core_edge < marker_edge + longint'(TB_DEPTH + REBIND_CYCLES - 1))
+        tick(1);
+      if (j < count)
+        for (int k = 0; k < TILES; k++) begin
+          int n = (j + 3 * k) % count;
+          for (int p = first[n]; p < first[n] + size[n]; p++)
+            px_once[k * PIXELS + p] = 1'b1;
+          if (size[n] == LANES && first[n] + LANES < PIXELS)
+            px_once[k * PIXELS + first[n] + LANES] = 1'b1;
+        end
+      tick(1);
+      while (core_edge < marker_edge + longint'(MIN_MARKER_SPACING) - 1)
+        tick(1);
+      frame_end_raw(marker_edge);
+    end
     drain();
   endtask
 
@@ -2157,6 +2607,7 @@ module stripe_tb;
       word_seen[s] = 1'b0;
     end
     config_defaults();
+    clear_queues();
     case (test_name)
       "workload": begin
         watchdog_ns = 20000.0;
@@ -2173,6 +2624,10 @@ module stripe_tb;
       "config": begin
         watchdog_ns = 40000.0;
         test_config();
+      end
+      "ranker": begin
+        watchdog_ns = 40000.0;
+        test_ranker();
       end
       "backpressure": begin
         watchdog_ns = 40000.0;

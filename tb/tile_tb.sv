@@ -7,13 +7,14 @@ module tile_tb;
 
   localparam int UNBOUND = 128;
   localparam int MAX_COMMANDS = 4096;
-  localparam int MAX_TABLES = 64;
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_TABLES = 192;
+  localparam int MAX_FRAMES = 192;
   localparam int RING = 4096;
   localparam int ERROR_LIMIT = 40;
   localparam int DRAIN_LIMIT = 2000;
   localparam int STAMP_NEIGHBOURS = 48;
   localparam int OFFER_LIMIT = 16;
+  localparam int ORDER_RING = 256;
   localparam int COUNT_MAX_VALUE = (1 << COUNT_BITS) - 1;
 
   // command codes of the run file
@@ -165,6 +166,12 @@ module tile_tb;
   int ring_sample [LANES][RING];
   int queued_count [LANES];
   int queued_arrival [LANES][QUEUE_DEPTH];
+
+  // order of the events at the port
+  int order_capture [ORDER_RING];
+  int order_count;
+  int order_last [LANES];
+  int order_checks;
 
   // output port
   bit held;
@@ -578,7 +585,9 @@ module tile_tb;
       binding[l] = UNBOUND;
     start_frame(s, binding, int'(WINDOW_DEFAULT), 0, 1'b0);
     epoch_first_seq = cur_seq;
+    order_count = 0;
     for (int l = 0; l < LANES; l++) begin
+      order_last[l] = -1;
       armed[l] = 1'b0;
       lane_last[l] = cur_seq - 1;
       lane_cursor[l] = cur_seq;
@@ -723,6 +732,26 @@ module tile_tb;
       fail($sformatf("lane %0d dropped the candidate of sample %0d with room in its queue", lane, sample));
   endtask
 
+  // Round robin: while a lane holds an event, at most LANES - 1 events of other lanes leave before it. Every event
+  // captured after it left while it waited, whatever ev_ready did.
+  task automatic check_order(input int lane, input int captured, input string what);
+    int first;
+    int later;
+    first = order_last[lane] + 1;
+    if (first < order_count - ORDER_RING)
+      first = order_count - ORDER_RING;
+    later = 0;
+    for (int n = first; n < order_count; n++)
+      if (order_capture[n % ORDER_RING] > captured)
+        later++;
+    order_checks++;
+    if (later > LANES - 1)
+      fail($sformatf("lane %0d: %0d events of other lanes, captured after its %s, left before it", lane, later, what));
+    order_capture[order_count % ORDER_RING] = captured;
+    order_last[lane] = order_count;
+    order_count++;
+  endtask
+
   task automatic note_queued(input int lane, input int k);
     queued_arrival[lane][queued_count[lane] % QUEUE_DEPTH] = k;
     queued_count[lane]++;
@@ -753,6 +782,7 @@ module tile_tb;
             for (int d = ring_head[l]; d < index; d++)
               check_drop(l, d);
             note_queued(l, k);
+            check_order(l, ring_sample[l][index % RING] + CAPTURE_STAGE, "hit");
             ring_head[l] = index + 1;
             lane_cursor[l] = g;
             if (g == rebind_seq && rebind_new[pixel])
@@ -851,6 +881,7 @@ module tile_tb;
                      lane, drops, own, f_cand[frame][lane], f_hits[frame][lane]));
     end
     lane_last[lane] = frame;
+    check_order(lane, f_close[frame], "status");
     lane_cursor[lane] = frame + 1;
     while (ring_head[lane] < ring_tail[lane] && ring_seq[lane][ring_head[lane] % RING] <= frame) begin
       check_drop(lane, ring_head[lane]);
@@ -995,6 +1026,8 @@ module tile_tb;
     merged_statuses = 0;
     drop_checks = 0;
     drop_checks_skipped = 0;
+    order_checks = 0;
+    order_count = 0;
     max_pass = 0;
     max_count = 0;
     rebind_marker = -1;
@@ -1079,8 +1112,8 @@ module tile_tb;
       final_checks();
       $display("run %s: %0d hits, %0d statuses (%0d merged), %0d candidates, %0d drops, longest pass %0d",
                test_name, hit_events, status_events, merged_statuses, candidate_total, drop_total, max_pass);
-      $display("queue checks on drops: %0d made, %0d left out for repeated stamps", drop_checks,
-               drop_checks_skipped);
+      $display("queue checks on drops: %0d made, %0d left out for repeated stamps; %0d events checked for round-robin order",
+               drop_checks, drop_checks_skipped, order_checks);
       if (errors == 0)
         $display("BENCH PASS");
       else
