@@ -16,6 +16,36 @@ the output words: the tile's blank-close strobe, the merge's round-robin
 pointer, a tile write taken as a commit, the ranker's tie selection and
 extraction, and a lane's queue-full compare. Others need the test inputs:
 the link reset synchroniser's ``test_mode`` bypass and a clock gate's test
-enable. The draw and the design stay as they are; the stripe bench gets runs
-that reach these cases, and the item stands in ``signoff/pending`` until it
-passes.
+enable. The draw and the design stay as they are. The benches were given runs that
+reach these cases: ranker passes in which every pixel leaves the extraction
+from both ends and every tie quota is taken, a bound on the round-robin
+merge, a core reset inside a blanked frame, a packet issued across a marker,
+nine back-to-back packets that fill the configuration FIFO at every pointer,
+a held status in the second slot, and a test-mode reset segment. Each new
+check was seen to fail on the mutant it answers, or on a fault planted by
+hand in a copy of the RTL. The rerun at ``LANES`` = 12 (commit 693fdc6,
+``-j 4``) passed at both levels:
+
+.. code-block:: text
+
+   stripe: PASS  coverage     3 of 3 items passed, 78 s
+   stripe: PASS  mutants      (28 of 30 over all modules, 16 of 20 in control logic), 752 s
+   tile:   PASS  mutants      (30 of 30, 19 of 20), 111 s
+
+The stripe survivors left are a lane's status merge (two mutants), which the
+stripe's blanking rule never lets happen and the tile bench covers; an
+entry clock gate's inverted clock, which zero-delay simulation cannot see;
+a blank strobe that is only read with an accepted marker; a ranker register
+loaded at steps where its inputs do not change; and a relay clock gate's test
+enable, which shows only with ``test_mode`` high, where the interface
+defines no outputs.
+
+========================= =============== ===============
+Figure                    before (16)     after (12)
+========================= =============== ===============
+stripe, all modules       21 of 30        28 of 30
+stripe, control logic     13 of 20        16 of 20
+tile, all modules         27 of 30        30 of 30
+tile, control logic       19 of 20        19 of 20
+stripe mutant run time    1,257 s         752 s
+========================= =============== ===============

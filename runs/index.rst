@@ -99,7 +99,7 @@ No run has reached detailed routing yet, so there is no DRC count.
      - -
      - -
      - -
-     - 21 of 30 mutants caught
+     - 21 of 30 mutants caught, then 28 of 30 (693fdc6)
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records.

@@ -40,9 +40,10 @@ a7f62f4 (RTL, flow and constraints), run as recorded in [runs/](runs/index.rst).
 | stripe die | - | 834.030 x 155.250 um | [stripe](runs/003_stripe_placement.rst) |
 | SLVT share | at most 25% | none: the flow loads only LVT and RVT | flow settings |
 | static IR drop | 3% at 1.25x peak | not run | open |
-| mutants | 26 of 30, 14 of 20 | tile passes; stripe 21 of 30 | [stripe](runs/004_stripe_mutants.rst) |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [mutants](runs/004_stripe_mutants.rst) |
+| coverage | 90% of lines and branches | tile 100% and 98.4%, stripe 98.4% and 98.0% | [mutants](runs/004_stripe_mutants.rst) |
 
-Open items stand in [signoff/pending](signoff/pending). `LANES` is 12, the
+Nothing that CI runs is open, so there is no pending list yet. `LANES` is 12, the
 nearest of the accepted 12 to 20 to the planned size; the tile is still about
 54% over the 26,000-instance estimate.
 
