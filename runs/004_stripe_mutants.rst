@@ -29,8 +29,15 @@ hand in a copy of the RTL. The rerun at ``LANES`` = 12 (commit 693fdc6,
 .. code-block:: text
 
    stripe: PASS  coverage     3 of 3 items passed, 78 s
-   stripe: PASS  mutants      (28 of 30 over all modules, 16 of 20 in control logic), 752 s
-   tile:   PASS  mutants      (30 of 30, 19 of 20), 111 s
+   stripe: FAIL  mutants      2 of 3 items passed, 752 s
+   stripe:         fail pending/*: nothing fails under the pending row stripe:mutants: remove the row
+   tile:   PASS  coverage     3 of 3 items passed, 22 s
+   tile:   PASS  mutants      2 of 2 items passed, 111 s
+
+Both bars of the stripe passed (28 of 30 over all modules, 16 of 20 in
+control logic, from ``mutants/mutants.csv``); the third item failed only on
+the pending row, which was then removed (commit dcdefa0). The tile caught 30
+of 30 and 19 of 20.
 
 The stripe survivors left are a lane's status merge (two mutants), which the
 stripe's blanking rule never lets happen and the tile bench covers; an

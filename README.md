@@ -56,7 +56,7 @@ nearest of the accepted 12 to 20 to the planned size; the tile is still about
 | `model/` | Python reference model, which also writes the tile bench's cases in `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the Tcl stages of each level |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the CI driver and the floorplan checks |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table, run records and layout pictures |
