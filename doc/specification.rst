@@ -817,6 +817,31 @@ The measured delay is still open and is set by the first clock tree of the
 tile. ``link_clk`` enters at the east edge and serves only the link halves of
 the two FIFOs in the spine head.
 
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers behind
+the port, not from the clock at the pin. The sensor die's front end and the
+spine are clocked from the same distributed ``core_clk``, so the insertion
+delay from the stripe's clock pin to the tiles' pixel port registers cancels
+out of the pixel inputs' hold check, and only the skew between port registers
+remains against the 50 ps minimum input delay. The pixel port registers of
+every tile must therefore lie within sign-off's port-skew limit of the mean
+arrival (5% of the period or 30 ps), and any hold padding that the fast
+corner needs on ``px_hit`` and ``px_phase`` goes inside the tile, beside the
+port registers, where it counts in the tile's area.
+
+The tile's own budgets split each boundary path between the levels. A pixel
+input gets the stripe's 350 ps plus about 50 ps for the band buffer and its
+wire, so 400 ps late and 60 ps early at the tile pin. The time-base,
+configuration and reset inputs and ``ev_ready`` come from a spine register
+beside the tile, whose clock-to-output, buffer and about 20 um of wire take
+about 90 ps at SS: the tile allows 300 ps, leaving the stripe a threefold
+margin and the tile 670 ps. ``ev_valid`` and ``ev_data`` must arrive 400 ps
+after the clock, because the first relay station needs about 110 ps for its
+wire, skid multiplexer and setup. In ``shift`` the scan ports get 3 ns at
+both levels. :doc:`integration` lists every budget in a table.
+
 Power
 -----
 
