@@ -5,7 +5,7 @@ Every run that decided something has a record below the table. Slack is at
 the SS corner with ideal clocks and the 5% derates and setup uncertainty of
 the sign-off limits, unless the row says otherwise. Hold is at the FF corner
 with ideal clocks. Overflow is the global router's total after placement.
-No run has reached detailed routing yet, so there is no DRC count.
+No run has finished detailed routing yet, so there is no final DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,16 @@ No run has reached detailed routing yet, so there is no DRC count.
      - 0
      - -
      - 834.030 x 155.250 um, 74.5%
+   * - `006_tile_clock_tree <006_tile_clock_tree.rst>`__
+     - after 427e2a0
+     - tile
+     - clock tree; detailed route stopped
+     - +9.8 (after tree), -19.8 (global route)
+     - 0 (tree), -127 (global route)
+     - +0.2 FF, -3.3 SS
+     - 0
+     - 9,629 after 2 iterations, unfinished
+     - 6,215 um2, 56%
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe

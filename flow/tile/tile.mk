@@ -94,3 +94,61 @@ $(TILE_STAMPS)/place_report.sha: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/place_re
 
 $(TILE_BUILD)/reports/3_place.rpt: $(TILE_STAMPS)/place_report.sha
 	$(call tile-stage,place_report)
+
+# Clock tree and routing
+# These stages run on fewer threads than placement, so that they can share
+# the machine. Their reports time each mode in a session of its own.
+TILE_CLOSE_CORES := 4
+TILE_MODES := func shift
+TILE_REPORT_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl timing_report.tcl)
+
+.PHONY: tile-cts tile-route
+
+tile-cts: $(TILE_BUILD)/4_cts.odb $(TILE_MODES:%=$(TILE_BUILD)/reports/4_cts_%.rpt)
+tile-route: $(TILE_BUILD)/5_route.odb $(TILE_MODES:%=$(TILE_BUILD)/reports/5_route_%.rpt)
+
+# Run one script with its log and settings of its own, and report its time.
+define tile-close-stage
+	@mkdir -p $(TILE_LOGS)
+	@echo "tile: $(2)"
+	@start=$$(date +%s); \
+	if $(TILE_ENV) $(3) openroad -no_init -no_splash -exit -threads $(TILE_CLOSE_CORES) $(TILE_FLOW)/$(1).tcl \
+	    > $(TILE_LOGS)/$(2).log 2>&1; then \
+	  echo "tile: $(2) took $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $(TILE_LOGS)/$(2).log; echo "tile: $(2) failed, see $(TILE_LOGS)/$(2).log"; exit 1; \
+	fi
+endef
+
+# Clock tree, timing repair at both corners and legal placement
+TILE_CTS_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl cts.tcl)
+
+$(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_SDC) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CLOSE_CORES))
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_STAMPS)/cts.sha
+	$(call tile-close-stage,cts,cts)
+
+# Routing: global routing, repair on its routes and detailed routing
+TILE_ROUTE_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl route.tcl)
+
+$(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_ROUTE_SCRIPTS) $(TILE_SDC) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CLOSE_CORES))
+
+$(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/route.sha
+	$(call tile-close-stage,route,route)
+
+# Timing reports of each stage and mode
+$(TILE_MODES:%=$(TILE_STAMPS)/cts_report_%.sha): $(TILE_STAMPS)/cts_report_%.sha: \
+    $(TILE_BUILD)/4_cts.odb $(TILE_REPORT_SCRIPTS) constraints/tile_%.sdc FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_MODES:%=$(TILE_BUILD)/reports/4_cts_%.rpt): $(TILE_BUILD)/reports/4_cts_%.rpt: $(TILE_STAMPS)/cts_report_%.sha
+	$(call tile-close-stage,timing_report,cts_report_$*,TILE_STAGE=4_cts TILE_MODE=$* TILE_SDC=constraints/tile_$*.sdc)
+
+$(TILE_MODES:%=$(TILE_STAMPS)/route_report_%.sha): $(TILE_STAMPS)/route_report_%.sha: \
+    $(TILE_BUILD)/5_route.odb $(TILE_REPORT_SCRIPTS) constraints/tile_%.sdc FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_MODES:%=$(TILE_BUILD)/reports/5_route_%.rpt): $(TILE_BUILD)/reports/5_route_%.rpt: $(TILE_STAMPS)/route_report_%.sha
+	$(call tile-close-stage,timing_report,route_report_$*,TILE_STAGE=5_route TILE_MODE=$* TILE_SDC=constraints/tile_$*.sdc)

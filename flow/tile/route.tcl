@@ -1,0 +1,72 @@
+# Budgie-TDCR tile routing
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/checks.tcl
+read_db $::env(TILE_BUILD)/4_cts.odb
+set ::tile_scan_free 1
+set ::clock_tree_built 1
+read_constraints $::env(TILE_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(TILE_BUILD)/reports
+file mkdir $reports
+
+# routing layers
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# find the stripe's reserved M6 bands
+set bands {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} { lappend bands $box }
+}
+if {![llength $bands]} {
+    utl::error FLW 20 "No M6 obstruction reserves the stripe's tracks."
+}
+puts "M6: [llength $bands] reserved bands, which both routers take as blockages."
+
+# global routing
+tee -file $reports/5_route_global.rpt [list global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/5_route_congestion.drc]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# repair on the global routes
+# The routes come out slower than the placement estimate, so slew, setup and
+# hold are repaired again at both corners with the margins of the tree stage.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_design.drc
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_timing.drc
+check_placement -verbose
+
+# timing on the repaired global routes
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# detailed routing
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 21 "Some nets are left unrouted."
+}
+
+# check the result
+global_connect
+require_supplies
+require_constrained
+
+write_db $::env(TILE_BUILD)/5_route.odb
