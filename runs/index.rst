@@ -91,7 +91,7 @@ No run has finished detailed routing yet, so there is no final DRC count.
      - -
      - 834.030 x 155.250 um, 74.5%
    * - `006_tile_clock_tree <006_tile_clock_tree.rst>`__
-     - after 427e2a0
+     - 34e0e4a
      - tile
      - clock tree; detailed route stopped
      - +9.8 (after tree), -19.8 (global route)

@@ -19,8 +19,11 @@ in [runs/stripe_placed.png](runs/stripe_placed.png).
 ## Status
 
 The design is not signed off. The RTL, the benches and the placement of both
-levels are in place; clock trees, routing, GDS and the whole sign-off run
-follow. RTL freeze has not been declared. Figures below come from commit
+levels are in place, and the tile has a first clock tree (setup +9.8 ps at SS,
+hold +0.2 ps at FF and -3.3 ps at SS on two input ports, see
+[runs/006](runs/006_tile_clock_tree.rst)). Its detailed routing has not yet
+finished in reasonable time. The stripe's clock trees, routing, GDS and the
+whole sign-off run of both levels follow. RTL freeze has not been declared. Figures below come from commit
 a7f62f4 (RTL, flow and constraints), run as recorded in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
