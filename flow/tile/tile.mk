@@ -112,7 +112,7 @@ define tile-close-stage
 	@mkdir -p $(TILE_LOGS)
 	@echo "tile: $(2)"
 	@start=$$(date +%s); \
-	if $(TILE_ENV) $(3) openroad -no_init -no_splash -exit -threads $(TILE_CLOSE_CORES) $(TILE_FLOW)/$(1).tcl \
+	if $(TILE_ENV) $(3) openroad -no_init -no_splash -exit -threads $(or $(4),$(TILE_CLOSE_CORES)) $(TILE_FLOW)/$(1).tcl \
 	    > $(TILE_LOGS)/$(2).log 2>&1; then \
 	  echo "tile: $(2) took $$(( $$(date +%s) - start )) s"; \
 	else \
@@ -124,19 +124,55 @@ endef
 TILE_CTS_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl cts.tcl)
 
 $(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_SDC) FORCE
-	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CLOSE_CORES))
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CORES))
 
 $(TILE_BUILD)/4_cts.odb: $(TILE_STAMPS)/cts.sha
-	$(call tile-close-stage,cts,cts)
+	$(call tile-close-stage,cts,cts,,$(TILE_CORES))
 
 # Routing: global routing, repair on its routes and detailed routing
+# Detailed routing takes most of the flow's time, so it gets the threads of
+# placement.
 TILE_ROUTE_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl route.tcl)
 
 $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_ROUTE_SCRIPTS) $(TILE_SDC) FORCE
-	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CLOSE_CORES))
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CORES))
 
 $(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/route.sha
-	$(call tile-close-stage,route,route)
+	$(call tile-close-stage,route,route,,$(TILE_CORES))
+
+# Finishing: fill, final checks and the final database, DEF and netlist
+TILE_FINISH_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl checks.tcl finish.tcl)
+
+.PHONY: tile-final tile-gds
+
+tile-final: $(TILE_BUILD)/6_final.odb tile-gds $(TILE_MODES:%=$(TILE_BUILD)/reports/6_final_%.rpt)
+tile-gds: $(TILE_BUILD)/6_final.gds
+
+$(TILE_STAMPS)/finish.sha: $(TILE_BUILD)/5_route.odb $(TILE_FINISH_SCRIPTS) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/finish.sha
+	$(call tile-close-stage,finish,finish)
+
+# GDS: the DEF streamed with the cells' layouts by the flow's KLayout script
+# The technology file names its LEF files relative to the DEF's folder, so it
+# is written beside the DEF.
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_VT_LIST := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_FLOW)/config.mk)
+TILE_CELL_LEFS := $(foreach vt,$(TILE_VT_LIST),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,$(TILE_VT_LIST),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
+	@echo "tile: GDS"
+	@cp $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TILE_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(TILE_BUILD)/klayout_tech.lef $(TILE_CELL_LEFS) \
+	  --reference-dir $(TILE_BUILD) --map-files $(wildcard $(TILE_PLATFORM)/*map) > $(TILE_LOGS)/gds.log 2>&1
+	klayout -zz -rd design_name=tdcr_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_LOGS)/gds.log 2>&1 || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
+	@grep -i "warn\|error" $(TILE_LOGS)/gds.log | head -5 || true
 
 # Timing reports of each stage and mode
 $(TILE_MODES:%=$(TILE_STAMPS)/cts_report_%.sha): $(TILE_STAMPS)/cts_report_%.sha: \
@@ -152,3 +188,10 @@ $(TILE_MODES:%=$(TILE_STAMPS)/route_report_%.sha): $(TILE_STAMPS)/route_report_%
 
 $(TILE_MODES:%=$(TILE_BUILD)/reports/5_route_%.rpt): $(TILE_BUILD)/reports/5_route_%.rpt: $(TILE_STAMPS)/route_report_%.sha
 	$(call tile-close-stage,timing_report,route_report_$*,TILE_STAGE=5_route TILE_MODE=$* TILE_SDC=constraints/tile_$*.sdc)
+
+$(TILE_MODES:%=$(TILE_STAMPS)/final_report_%.sha): $(TILE_STAMPS)/final_report_%.sha: \
+    $(TILE_BUILD)/6_final.odb $(TILE_REPORT_SCRIPTS) constraints/tile_%.sdc FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
+
+$(TILE_MODES:%=$(TILE_BUILD)/reports/6_final_%.rpt): $(TILE_BUILD)/reports/6_final_%.rpt: $(TILE_STAMPS)/final_report_%.sha
+	$(call tile-close-stage,timing_report,final_report_$*,TILE_STAGE=6_final TILE_MODE=$* TILE_SDC=constraints/tile_$*.sdc)

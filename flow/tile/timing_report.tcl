@@ -14,7 +14,7 @@ file mkdir $reports
 # The placed stages use the flow's estimate, with clock wires on M5. The
 # routed stage is extracted, and each corner reads the parasitics itself,
 # because a single read leaves the fast corner without them.
-if {$stage eq "5_route"} {
+if {$stage in {5_route 6_final}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef $::env(TILE_BUILD)/${stage}_$mode.spef
     write_spef $spef
@@ -33,7 +33,7 @@ proc corner_slack {corner side} {
 }
 
 sta::redirect_file_begin $reports/${stage}_$mode.rpt
-puts "Stage $stage, mode $mode ([file tail $::env(TILE_SDC)]), [expr {$stage eq "5_route" ? "extracted" : "estimated"}] parasitics"
+puts "Stage $stage, mode $mode ([file tail $::env(TILE_SDC)]), [expr {$stage in {5_route 6_final} ? "extracted" : "estimated"}] parasitics"
 puts ""
 
 # insertion delay at the flip-flops
