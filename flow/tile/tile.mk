@@ -195,3 +195,11 @@ $(TILE_MODES:%=$(TILE_STAMPS)/final_report_%.sha): $(TILE_STAMPS)/final_report_%
 
 $(TILE_MODES:%=$(TILE_BUILD)/reports/6_final_%.rpt): $(TILE_BUILD)/reports/6_final_%.rpt: $(TILE_STAMPS)/final_report_%.sha
 	$(call tile-close-stage,timing_report,final_report_$*,TILE_STAGE=6_final TILE_MODE=$* TILE_SDC=constraints/tile_$*.sdc)
+
+# IR feed points where the stripe's M7 straps land on the tile's M6 straps
+.PHONY: tile-sources
+tile-sources: $(TILE_BUILD)/landing_sources.toml
+
+$(TILE_BUILD)/landing_sources.toml: $(TILE_BUILD)/2_4_pdn.odb build/stripe/2_4_pdn.odb $(TILE_FLOW)/landing_sources.tcl
+	env TILE_SOURCES_ODB=$(TILE_BUILD)/2_4_pdn.odb STRIPE_SOURCES_ODB=build/stripe/2_4_pdn.odb TILE_SOURCES_TOML=$@ \
+	  openroad -no_init -no_splash -exit $(TILE_FLOW)/landing_sources.tcl
