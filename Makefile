@@ -7,6 +7,7 @@ all: tile stripe
 include flow/tile/tile.mk
 include flow/stripe/stripe.mk
 include scripts/report.mk
+include scripts/sim.mk
 
 # integration checks, as run on every landing
 .PHONY: ci
