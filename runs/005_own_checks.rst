@@ -37,3 +37,40 @@ Benches
    the packer ignoring ``FLUSH_TIMEOUT``, a marker accepted 255 cycles after
    the last, blanking never set, counters that do not saturate). Sign-off's
    mutant check draws its own faults on top of these.
+
+Scan shift simulation (``make own-scan``, ``scripts/sim/scan_shift.py``)
+   Run on copies of the tile netlist written from ``build/tile/4_cts.odb``
+   and of the stripe netlist. With one flip-flop's SE tied to 0 (chain 3,
+   position 100) the trace still passed, and the shift printed ``chain 3:
+   length 852 traced, not inverted; no lag repeats the input; 544 of 1110
+   bits wrong: FAIL``. With one SI moved to skip its predecessor (chain 5) it
+   printed ``... is on no chain`` and ``chain report differs``. With tile 3's
+   ``scan_in[2]`` and ``scan_in[3]`` swapped in the stripe netlist it
+   stopped with ``chain 2 starts at input scan_in[3], not scan_in[2]``.
+   Each run ended ``SCAN FAIL`` and exited 1.
+
+Four-state simulation (``make own-xcheck``, ``scripts/sim/xcheck.py``)
+   Run on a copy of the tile bench that forces ``ev_valid`` to X for five
+   cycles. It printed ``xcheck: ev_valid: 5 of 1204 samples X or Z, first at
+   213.000 ns, 266 nonzero: FAIL`` and ``XCHECK FAIL``, and exited 1.
+
+Layout and report checks (``make own-reports``, ``scripts/report/``)
+   Each was run on a damaged copy of its input and exited 1:
+
+   ========== ====================================================================
+   Check      Output on the damaged copy
+   ========== ====================================================================
+   SLVT       ``slvt: tdcr_tile: FAIL: 33.33% SLVT (at most 25%)`` (every third
+              cell swapped to its SLVT twin)
+   outline    ``tdcr_tile is 92.016 x 128.790 um, width 92.016 um (88 to 90 um):
+              FAIL`` and ``starting utilisation 50.40% ... (outline from 52%):
+              FAIL``
+   channels   ``g_tile[2].u_tile to g_tile[3].u_tile: channel 12.560 um, pitch
+              101.984 um ... FAIL`` (tile 3 moved 2 um east)
+   IR margin  ``ir: VDD: 1.25 x (0.412% + 2.100%) = 3.140% (at most 3%): FAIL``
+              (a report with a raised stripe drop)
+   IR maps    ``ir-maps: FAIL: cannot read .../VSS.voltage.csv: could not
+              convert string to float`` (a damaged voltage file)
+   flat       ``flat: func SS: FAIL: 7 instances of tdcr_tile, not 8`` (one tile
+   timing     renamed in the stripe netlist)
+   ========== ====================================================================
