@@ -27,6 +27,11 @@ All tile ports are timed by ``core_clk``. Every output is driven by a register.
 Every input except ``px_hit``, ``px_phase``, ``ev_ready`` and the scan ports
 (``scan_en``, ``test_mode``, ``scan_in``) is registered at the pin.
 
+``scan_out`` is defined only in scan shift (``scan_en`` and ``test_mode`` at
+1), where it carries the last flip-flop of its chain. In functional mode its
+value is undefined and can be unknown after reset, because some chains end
+on flip-flops without a reset, so nothing may read it there.
+
 ============================ ====== ===== ==================================================
 Port                         Dir    Edge  Function
 ============================ ====== ===== ==================================================
