@@ -13,3 +13,7 @@ include scripts/sim.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS, the sign-off command on each, then the own checks
+signoff:
+	bash scripts/signoff.sh

@@ -812,10 +812,21 @@ and reaches each tile's clock pin at the centre of its south edge. The spine
 registers under a tile are clocked from the trunk with the delay that the
 tile's tree adds behind its pin. The registers on both sides of the tile
 boundary then see the clock together, which flat timing across the hierarchy
-judges. The tile's insertion delay behind its pin is budgeted at 300 ps at SS.
-The measured delay is still open and is set by the first clock tree of the
-tile. ``link_clk`` enters at the east edge and serves only the link halves of
+judges. The tile's insertion delay behind its pin was budgeted at 300 ps at
+SS. The tile's tree gives a mean of 338.6 ps at SS and 191.7 ps at FF at its
+registers (``build/tile/reports/4_cts_func.rpt``, commit 135174b), and the
+stripe's trunk is balanced against the arrival that the tile's Liberty view
+gives. ``link_clk`` enters at the east edge and serves only the link halves of
 the two FIFOs in the spine head.
+
+Inside the tile the tree builder drives all 61 clock gates from one shallow
+tree of their own and cannot match their subtrees, so the registers behind a
+small gate (a configuration mask, the ranker's state) came up to 30 ps before
+the ungated registers. The clock tree stage therefore measures the mean
+arrival behind each gate at SS and puts a buffer in front of the clock pin of
+every gate whose registers arrive more than 6 ps early, in up to three rounds.
+The group means then lie between 330 and 359 ps against 335 ps for the
+ungated registers.
 
 Port budgets
 ------------
