@@ -12,15 +12,11 @@ set reports $::env(TILE_BUILD)/reports
 file mkdir $reports
 
 # routing layers
-# M2 and M3 keep half and a third of their tracks out of global routing, so
-# that long wires go up to M4 and M5. With a flat 0.25 the detailed router
-# spent over 20 minutes an iteration on M2 end-of-line and short markers.
+# A flat adjustment of 0.25 is kept. Half of M2 and a third of M3 held back
+# (0.5 and 0.35) moved 34k of M2 demand upward, but the detours through the
+# south strip took setup at global route from -85 to -158 ps.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M2-M6 0.25
 
 # find the stripe's reserved M6 bands
 set bands {}
