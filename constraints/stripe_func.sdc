@@ -11,11 +11,15 @@ set_clock_uncertainty -setup 50 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
 # Test controls
-# Functional mode never shifts, so every scan flip-flop takes its D.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode leaves each clock gate to its enable and each reset to
-# its synchroniser.
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets stripe_scan_free, so that the shift paths are
+# timed at the functional clock as well and get hold repair.
+if {!([info exists ::stripe_scan_free] && $::stripe_scan_free)} {
+  # Functional mode never shifts, so every scan flip-flop takes its D.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode leaves each clock gate to its enable and each reset to
+  # its synchroniser.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -255,12 +255,12 @@ foreach inst $tiles {
 }
 check {$straps_seen > 0 && ![llength $unreached]} "$straps_seen tile M6 straps reached from M7 at most 20 um apart [lrange $unreached 0 3]"
 
-# Pixel band: only the pixel buffers and taps above the tiles
+# Pixel band: only the pixel buffers, taps and fill above the tiles
 set tile_top [[lindex $tiles 0] getBBox]
 set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "tdcr_tile" || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master getName] eq "tdcr_tile" || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   if {[[$inst getBBox] yMin] < [$tile_top yMax]} continue
   set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
   set ports [expr {$input eq "" || [$input getNet] eq "NULL" ? {} : [[$input getNet] getBTerms]}]
@@ -269,6 +269,162 @@ foreach inst [$block getInsts] {
   }
 }
 check {![llength $intruders]} "the pixel band holds pixel buffers alone ([llength $intruders] others [lrange $intruders 0 4])"
+
+# Scan chains
+# Each chain is traced back from its scan_out port through buffers, scan
+# flip-flops (QN from SI) and tiles (scan_out[k] from scan_in[k]) to its
+# scan_in port. Chains 0 to 7 must hold core registers and then chain k of
+# tiles 0 to 7 in order, chain 8 the link registers alone.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The single signal input of a buffer, inverter or clock gate, or NULL
+proc passing_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] == 1 && [regexp {^(BUF|INV|HB|CLKBUF)} $master]} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# The port that clocks a flip-flop
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set input [passing_input [$driver getInst]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A synchroniser's first stage: a stage whose D no stage of its own
+# synchroniser drives
+proc first_stage {inst} {
+  if {![regexp {^(.*sync)/stage} [$inst getName] -> owner]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set source [$driver getInst]
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      return [expr {![string match $owner/stage* [$source getName]]}]
+    }
+    set input [passing_input $source]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# Trace one chain; returns {elements problem}, elements from scan_in on
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set elements {}
+  set net [[$block findBTerm scan_out\[$chain\]] getNet]
+  for {set steps 0} {$steps < 200000} {incr steps} {
+    if {$net eq "NULL"} {
+      return [list $elements "an open scan net"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      if {[$bterm getName] ne "scan_in\[$chain\]"} {
+        return [list $elements "reaches port [$bterm getName]"]
+      }
+      return [list [lreverse $elements] ""]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list $elements "a scan net without a driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {$master eq "tdcr_tile"} {
+      if {![regexp {^scan_out\[([0-9]+)\]$} $pin -> index]} {
+        return [list $elements "passes tile pin $pin"]
+      }
+      lappend elements [list tile $inst $index]
+      set net [[$inst findITerm scan_in\[$index\]] getNet]
+    } elseif {[string match SDFH* $master]} {
+      lappend elements [list flop $inst]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set input [passing_input $inst]
+      if {$input eq "NULL"} {
+        return [list $elements "passes [$inst getName] ($master)"]
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list $elements "does not end"]
+}
+
+set chain_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+check {$chain_ports == 9} "nine scan inputs ($chain_ports found)"
+set tile_column {}
+set column 0
+foreach inst $tiles {
+  dict set tile_column [$inst getName] $column
+  incr column
+}
+set stitched {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  lassign [trace_chain $chain] elements problem
+  if {$problem ne ""} {
+    check 0 "scan chain $chain traces from scan_out\[$chain\] to scan_in\[$chain\] ($problem after [llength $elements] stages)"
+    continue
+  }
+  set flops [lmap element $elements {expr {[lindex $element 0] eq "flop" ? [lindex $element 1] : [continue]}}]
+  set tiles_seen [lmap element $elements {
+    expr {[lindex $element 0] eq "tile" ? "[dict get $tile_column [[lindex $element 1] getName]]:[lindex $element 2]" : [continue]}
+  }]
+  set first_tile [lsearch -index 0 $elements tile]
+  set clocks [lsort -unique [lmap inst $flops {clock_source $inst}]]
+  foreach inst $flops {
+    dict set stitched [$inst getName] [expr {[dict exists $stitched [$inst getName]] ? [dict get $stitched [$inst getName]] + 1 : 1}]
+  }
+  if {$chain < 8} {
+    set expected [lmap column {0 1 2 3 4 5 6 7} {string cat $column : $chain}]
+    check {$tiles_seen eq $expected} "scan chain $chain passes chain $chain of tiles 0 to 7 in order ($tiles_seen)"
+    check {[llength $flops] > 0 && $first_tile == [llength $flops]} "scan chain $chain holds [llength $flops] stripe flip-flops, all ahead of tile 0"
+    check {$clocks eq "core_clk"} "scan chain $chain holds core_clk registers alone ($clocks)"
+  } else {
+    check {![llength $tiles_seen] && [llength $flops] > 0} "scan chain 8 holds [llength $flops] stripe flip-flops and no tile"
+    check {$clocks eq "link_clk"} "scan chain 8 holds link_clk registers alone ($clocks)"
+  }
+  set last [lindex $flops end]
+  check {$last eq "" || ![first_stage $last]} "scan chain $chain does not end its stripe part on a synchroniser's first stage ([expr {$last eq "" ? "none" : [$last getName]}])"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set twice [llength [lmap {name count} $stitched {expr {$count > 1 ? $name : [continue]}}]]
+check {[dict size $stitched] == $scan_flops && !$twice} "every stripe scan flip-flop is on one chain ([dict size $stitched] of $scan_flops, $twice twice)"
 
 if {$failures} {
   puts "stripe floorplan check: $failures failures"

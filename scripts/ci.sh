@@ -37,8 +37,10 @@ flow_checks() {
     step tile-place make tile-place
     step tile-floorplan-check make tile-check
     step tile-early signoff run signoff/tile.toml --early build/tile/3_place.odb --out "$out/tile-early"
-    step stripe-place make stripe-place
-    step stripe-floorplan-check make stripe-check
+    # The stripe takes the placed tile's views here, so that CI needs no
+    # routed tile.
+    step stripe-place make stripe-place STRIPE_TILE_ODB=build/tile/3_place.odb
+    step stripe-floorplan-check make stripe-check STRIPE_TILE_ODB=build/tile/3_place.odb
     step stripe-early signoff run signoff/stripe.toml --early build/stripe/3_place.odb --out "$out/stripe-early"
 }
 

@@ -1,5 +1,5 @@
 # Budgie-TDCR stripe sign-off
-include = "signoff/stripe.limits.toml"
+include = ["signoff/stripe.limits.toml", "signoff/stripe_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -64,6 +64,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after global placement; chains 0 to 7 continue through the tiles"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.write_gray", "u_output_fifo.write_pointer[3]", "u_output_fifo.read_gray", "u_output_fifo.read_pointer[3]",
+        "u_config_fifo.write_gray", "u_config_fifo.write_pointer[3]", "u_config_fifo.read_gray", "u_config_fifo.read_pointer[3]"]
+reason = "Gray-coded pointers of both asynchronous FIFOs, one bit changing per step, each into a two-stage synchroniser of the reading or writing domain; the pointer's top bit equals its Gray code's, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.u_write_handshake.request", "u_output_fifo.u_write_handshake.acknowledge",
+        "u_output_fifo.u_read_handshake.request", "u_output_fifo.u_read_handshake.acknowledge",
+        "u_config_fifo.u_write_handshake.request", "u_config_fifo.u_write_handshake.acknowledge",
+        "u_config_fifo.u_read_handshake.request", "u_config_fifo.u_read_handshake.acknowledge"]
+reason = "request and acknowledge of the two-way FIFO reset handshake, each held until the other side answers through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_fifo.g_word[*].stored", "u_config_fifo.g_word[*].stored"]
+reason = "FIFO words, written before the write pointer moves and read only once that pointer has passed the reading side's synchroniser, so each word is stable for two reading cycles when it is loaded"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage"]
+modes = ["func"]
+reason = "asynchronous core reset port, synchronised in the core domain before its register tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset_sync.u_sync.stage"]
+modes = ["func"]
+reason = "asynchronous link reset port, synchronised in the link domain before its register tree"
 
 [power]
 workload = "test=workload"

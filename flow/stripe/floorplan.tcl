@@ -2,13 +2,7 @@
 
 source $::env(STRIPE_FLOW)/setup.tcl
 
-# Read the netlist
-read_stripe_views
-read_stripe_corners
-read_verilog $build/1_synth.v
-link_design tdcr_stripe
-read_sdc $sdc_func
-source $platform/setRC.tcl
+read_stage 2_0_scan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -52,7 +52,8 @@ foreach {layer origin} [list M8 $core_y M9 $core_x] {
 
 # Connect the layers
 add_pdn_connect -grid stripe -layers {M1 M2}
-add_pdn_connect -grid stripe -layers {M2 M7}
+# Spread the V6 cuts of the rail stacks to the deck's 45 nm spacing
+add_pdn_connect -grid stripe -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid stripe -layers {M7 M8}
 # Spread the V8 cuts, as the kit's rule deck asks
 add_pdn_connect -grid stripe -layers {M8 M9} -cut_pitch 0.114

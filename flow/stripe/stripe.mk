@@ -7,21 +7,22 @@ STRIPE_LOGS := $(STRIPE_BUILD)/logs
 STRIPE_CORES := 4
 STRIPE_SDC := constraints/stripe_func.sdc
 
-# The tile's placed database, from the tile flow
-STRIPE_TILE_ODB ?= build/tile/3_place.odb
+# The tile's routed database, from the tile flow
+STRIPE_TILE_ODB ?= build/tile/6_final.odb
 STRIPE_TILE_VIEWS := $(STRIPE_BUILD)/tile-views
 STRIPE_TILE_LEF := $(STRIPE_TILE_VIEWS)/tdcr_tile.lef
 STRIPE_TILE_LIBS := $(foreach role,slow typical fast,$(STRIPE_TILE_VIEWS)/tdcr_tile_$(role).lib)
 
 STRIPE_RTL := design.json $(filter-out rtl/tdcr_tile.sv, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+STRIPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 STRIPE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory \
   -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(STRIPE_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(STRIPE_BUILD)/orfs) NUM_CORES=$(STRIPE_CORES) \
   TILE_VIEWS=$(abspath $(STRIPE_TILE_VIEWS)) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+  DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 STRIPE_TOOLS := $(shell yosys -V; openroad -version)
-STRIPE_OPENROAD := env STRIPE_FLOW=$(STRIPE_FLOW) STRIPE_BUILD=$(STRIPE_BUILD) \
+STRIPE_OPENROAD := env DONT_USE_CELLS="$(STRIPE_DONT_USE)" STRIPE_FLOW=$(STRIPE_FLOW) STRIPE_BUILD=$(STRIPE_BUILD) \
   TILE_VIEWS=$(STRIPE_TILE_VIEWS) STRIPE_SDC=$(STRIPE_SDC) STRIPE_CORES=$(STRIPE_CORES) \
   openroad -no_init -no_splash -exit -threads $(STRIPE_CORES)
 
@@ -33,7 +34,7 @@ stripe-synth: $(STRIPE_BUILD)/1_synth.v
 stripe-floorplan: $(STRIPE_BUILD)/2_6_spine.odb
 stripe-place: $(STRIPE_BUILD)/3_place.odb
 stripe-report: $(STRIPE_BUILD)/reports/3_place.rpt
-stripe-sources: $(STRIPE_BUILD)/bump_sources.toml
+stripe-sources: signoff/stripe_bumps.toml
 stripe-check: $(STRIPE_BUILD)/3_place.odb
 	env STRIPE_CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_stripe_floorplan.tcl
 
@@ -99,12 +100,15 @@ $(STRIPE_BUILD)/$(1).odb: $(STRIPE_STAMPS)/$(1).sha
 	echo "stripe: $(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call stripe-stage,2_2_tiles,floorplan,$(STRIPE_BUILD)/1_synth.v))
+$(eval $(call stripe-stage,2_0_scan,scan_swap,$(STRIPE_BUILD)/1_synth.v))
+$(eval $(call stripe-stage,2_2_tiles,floorplan,$(STRIPE_BUILD)/2_0_scan.odb))
 $(eval $(call stripe-stage,2_3_pins,pins,$(STRIPE_BUILD)/2_2_tiles.odb))
 $(eval $(call stripe-stage,2_4_pdn,pdn,$(STRIPE_BUILD)/2_3_pins.odb))
 $(eval $(call stripe-stage,2_5_pixel_buffers,pixel_buffers,$(STRIPE_BUILD)/2_4_pdn.odb))
 $(eval $(call stripe-stage,2_6_spine,spine,$(STRIPE_BUILD)/2_5_pixel_buffers.odb))
-$(eval $(call stripe-stage,3_place,place,$(STRIPE_BUILD)/2_6_spine.odb))
+$(eval $(call stripe-stage,3_1_global_place,global_place,$(STRIPE_BUILD)/2_6_spine.odb))
+$(eval $(call stripe-stage,3_2_scan,scan_stitch,$(STRIPE_BUILD)/3_1_global_place.odb))
+$(eval $(call stripe-stage,3_place,place,$(STRIPE_BUILD)/3_2_scan.odb))
 
 # Timing at SS, congestion and the picture of the placed stripe
 $(STRIPE_STAMPS)/report.sha: $(STRIPE_BUILD)/3_place.odb $(STRIPE_FLOW)/report.tcl $(STRIPE_FLOW)/picture.tcl \
@@ -121,9 +125,76 @@ $(STRIPE_BUILD)/reports/3_place.rpt: $(STRIPE_STAMPS)/report.sha
 	echo "stripe: report took $$(( $$(date +%s) - start )) s"
 
 # Feed points for the IR analysis, under the bumps
-$(STRIPE_BUILD)/bump_sources.toml: $(STRIPE_BUILD)/2_4_pdn.odb $(STRIPE_FLOW)/bump_sources.tcl
+# The list is committed under signoff/ and included by the stripe's
+# sign-off configuration.
+signoff/stripe_bumps.toml: $(STRIPE_BUILD)/2_4_pdn.odb $(STRIPE_FLOW)/bump_sources.tcl
 	env STRIPE_SOURCES_ODB=$< STRIPE_SOURCES_TOML=$@ \
 	  openroad -no_init -no_splash -exit $(STRIPE_FLOW)/bump_sources.tcl
+
+# Clock trees, routing and final views
+# The tile's routed GDS is merged into the stripe's when it exists.
+STRIPE_MODES := func shift
+STRIPE_TILE_GDS ?= build/tile/6_final.gds
+STRIPE_KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: stripe-cts stripe-route stripe-final stripe-gds
+
+stripe-cts: $(STRIPE_BUILD)/4_cts.odb $(STRIPE_MODES:%=$(STRIPE_BUILD)/reports/4_cts_%.rpt)
+stripe-route: $(STRIPE_BUILD)/5_route.odb
+stripe-final: $(STRIPE_BUILD)/6_final.odb $(STRIPE_MODES:%=$(STRIPE_BUILD)/reports/6_final_%.rpt)
+stripe-gds: $(STRIPE_BUILD)/6_final.gds
+
+$(eval $(call stripe-stage,4_1_tree,cts,$(STRIPE_BUILD)/3_place.odb))
+$(eval $(call stripe-stage,4_cts,cts_repair,$(STRIPE_BUILD)/4_1_tree.odb))
+$(eval $(call stripe-stage,5_1_global_route,global_route,$(STRIPE_BUILD)/4_cts.odb))
+$(eval $(call stripe-stage,5_route,detail_route,$(STRIPE_BUILD)/5_1_global_route.odb))
+$(eval $(call stripe-stage,6_final,final,$(STRIPE_BUILD)/5_route.odb))
+
+# Timing of each stage and mode, one session each
+define stripe-timing
+$(STRIPE_STAMPS)/$(1)_$(2)_report.sha: $(STRIPE_BUILD)/$(1).odb $(STRIPE_FLOW)/timing_report.tcl \
+    constraints/stripe_$(2).sdc $(STRIPE_COMMON) FORCE
+	$$(call stripe-stamp,$(STRIPE_TOOLS))
+
+$(STRIPE_BUILD)/reports/$(1)_$(2).rpt: $(STRIPE_STAMPS)/$(1)_$(2)_report.sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: timing of $(1) in $(2)"
+	@start=$$$$(date +%s); \
+	env STRIPE_STAGE=$(1) STRIPE_MODE=$(2) STRIPE_MODE_SDC=constraints/stripe_$(2).sdc \
+	  $(STRIPE_OPENROAD) $(STRIPE_FLOW)/timing_report.tcl > $(STRIPE_LOGS)/timing_$(1)_$(2).log 2>&1 \
+	  || { grep -v STA-1 $(STRIPE_LOGS)/timing_$(1)_$(2).log | tail -30; exit 1; }; \
+	grep -h "^stripe:" $(STRIPE_LOGS)/timing_$(1)_$(2).log; \
+	echo "stripe: timing of $(1) in $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach stage,4_cts 6_final,$(foreach mode,$(STRIPE_MODES),$(eval $(call stripe-timing,$(stage),$(mode)))))
+
+# GDS from the final DEF
+# The technology file names its LEFs relative to the DEF's folder, where
+# KLayout looks for them; from anywhere else the GDS loses its vias with
+# only a warning.
+$(STRIPE_STAMPS)/gds.sha: $(STRIPE_BUILD)/6_final.odb $(STRIPE_TILE_LEF) $(wildcard $(STRIPE_TILE_GDS)) FORCE
+	$(call stripe-stamp,$(shell klayout -v))
+
+$(STRIPE_BUILD)/6_final.gds: $(STRIPE_STAMPS)/gds.sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: gds"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(STRIPE_KIT)/KLayout/asap7.lyt --output $(STRIPE_BUILD)/klayout.lyt \
+	  --lef-files $(STRIPE_KIT)/lef/asap7_tech_1x_201209.lef \
+	    $(STRIPE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(STRIPE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(abspath $(STRIPE_TILE_LEF)) \
+	  --reference-dir $(STRIPE_BUILD) > $(STRIPE_LOGS)/gds.log 2>&1 || { tail -20 $(STRIPE_LOGS)/gds.log; exit 1; }; \
+	if [ -f $(STRIPE_TILE_GDS) ]; then tile_gds=$(abspath $(STRIPE_TILE_GDS)); empty=; \
+	else tile_gds=; empty=tdcr_tile; echo "stripe: no $(STRIPE_TILE_GDS), so the tiles stay empty cells"; fi; \
+	env GDS_ALLOW_EMPTY=$$empty klayout -zz -rd design_name=tdcr_stripe \
+	  -rd in_def=$(STRIPE_BUILD)/6_final.def \
+	  -rd in_files="$(STRIPE_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(STRIPE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $$tile_gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(STRIPE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(STRIPE_LOGS)/gds.log 2>&1 || { tail -20 $(STRIPE_LOGS)/gds.log; exit 1; }; \
+	grep -h "ERROR\|WARN" $(STRIPE_LOGS)/gds.log | head -20; \
+	echo "stripe: gds took $$(( $$(date +%s) - start )) s"
 
 stripe-clean:
 	rm -rf $(STRIPE_BUILD)

@@ -37,8 +37,27 @@ if {$view ne "lef"} {
   # The view SDC sets no driving cell, because write_timing_model would
   # count it into every arc.
   read_sdc $::env(TILE_VIEW_SDC)
-  estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
+
+  # Time the tile through its own clock tree, so that every arc counts
+  # from the clock pin. The model adds nothing for the tree at the top,
+  # whose timer reads the clock_tree_path values only for its own tree.
+  set_propagated_clock [all_clocks]
+
+  # Extract a routed tile, estimate a placed one
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 
   # Name each view by its corner's role, as the sign-off configuration does
   set role [dict get {SS slow TT typical FF fast} $view]
@@ -142,7 +161,9 @@ foreach name [lsort -dictionary [dict keys $bterms]] {
 # Obstruct the routing layers
 # Signal pins sit on the north and south edges. On their layers the
 # obstruction stops short of the edge strip and fills the strip between
-# pins, so each pin is reached from outside the tile only.
+# pins, so each pin is reached from outside the tile only. The gap around
+# a pin is the spacing to wide metal, because the router takes the
+# obstruction as wide metal and finds no access to a pin closer to it.
 puts $lef "  OBS"
 foreach name {M1 M2 M3 M4 M5} {
   set layer [$tech findLayer $name]
@@ -151,7 +172,7 @@ foreach name {M1 M2 M3 M4 M5} {
     puts $lef [rect_line 0 0 $width $height]
     continue
   }
-  set spacing [$layer getSpacing]
+  set spacing [$layer getSpacing $width $height]
   set depth 0
   foreach box [dict get $pin_boxes $name] {
     lassign $box llx lly urx ury

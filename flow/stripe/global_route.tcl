@@ -1,0 +1,53 @@
+# Stripe global routing and repair
+
+source $::env(STRIPE_FLOW)/setup.tcl
+set ::clock_tree_built 1
+read_stage 4_cts
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# Route signals on M2 to M7, clocks from M4
+# M8 and M9 carry the supply alone. Over the tiles M1 to M5 are blocked,
+# so east-west wires there take the tracks that the tiles leave open on
+# M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+tee -file $build/reports/5_1_global_route.rpt [list global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/5_1_congestion.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair on the global routes
+# The routes come out longer than the placement estimate, so slew, setup
+# and hold are repaired again at both corners with the margins of the
+# tree stage.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+global_route -start_incremental
+adopt_fenced
+lower_into_spine
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+adopt_fenced
+lower_into_spine
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# Report timing and area on the repaired routes
+global_connect
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_stage 5_1_global_route
