@@ -130,15 +130,16 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_STAMPS)/cts.sha
 	$(call tile-close-stage,cts,cts,,$(TILE_CORES))
 
 # Routing: global routing, repair on its routes and detailed routing
-# Detailed routing takes most of the flow's time, so it gets the threads of
-# placement.
+# Detailed routing takes most of the flow's time, so it gets most of the
+# machine.
 TILE_ROUTE_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl route.tcl)
+TILE_ROUTE_CORES := 12
 
 $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_ROUTE_SCRIPTS) $(TILE_SDC) FORCE
-	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_CORES))
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_ROUTE_CORES))
 
 $(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/route.sha
-	$(call tile-close-stage,route,route,,$(TILE_CORES))
+	$(call tile-close-stage,route,route,,$(TILE_ROUTE_CORES))
 
 # Finishing: fill, final checks and the final database, DEF and netlist
 TILE_FINISH_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl checks.tcl finish.tcl)
