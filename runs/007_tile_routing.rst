@@ -97,6 +97,6 @@ detailed placement, passed the clock tree (setup -1.1 ps, hold +5.0 ps at
 SS) but its global routing still had overflow after 47 of 50 extra
 iterations and 25 minutes, so it was stopped too.
 
-The routing stage now ends detailed routing after four iterations and writes
-that database, so that the first pass reaches GDS and a whole sign-off run.
+The routing stage now ends detailed routing after iteration 4, its fifth
+pass (``-droute_end_iter 4``), and writes that database, so that the first pass reaches GDS and a whole sign-off run.
 The markers left are listed as open routing items of the tile.
