@@ -5,7 +5,7 @@ Every run that decided something has a record below the table. Slack is at
 the SS corner with ideal clocks and the 5% derates and setup uncertainty of
 the sign-off limits, unless the row says otherwise. Hold is at the FF corner
 with ideal clocks. Overflow is the global router's total after placement.
-No run has finished detailed routing yet, so there is no final DRC count.
+DRC is the detailed router's marker count at the end of its run.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,56 @@ No run has finished detailed routing yet, so there is no final DRC count.
      - 0
      - 9,629 after 2 iterations, unfinished
      - 6,215 um2, 56%
+   * - `007_tile_routing <007_tile_routing.rst>`__, M2 0.5 and M3 0.35 held back
+     - 135174b
+     - tile
+     - global route; repair stopped
+     - -158.0 (global route, before repair)
+     - -5,718
+     - -32.1 (SS)
+     - 0
+     - -
+     - -
+   * - `007_tile_routing <007_tile_routing.rst>`__, full detailed routing
+     - 135174b
+     - tile
+     - detailed route, stopped at iteration 7
+     - +7.3 (global route, after repair)
+     - 0
+     - +5.5 (SS)
+     - 0
+     - 2,440 after 8 iterations, unfinished
+     - 6,239 um2, 56%
+   * - `007_tile_routing <007_tile_routing.rst>`__, padding of one site
+     - 5ef208b
+     - tile
+     - global route, stopped
+     - -1.1 (tree)
+     - -1.1 (tree)
+     - +5.0 (SS, tree)
+     - overflow after 47 extra iterations
+     - -
+     - 6,205 um2, 56%
+   * - `007_tile_routing <007_tile_routing.rst>`__, routing ended after iteration 4
+     - 5ef208b
+     - tile
+     - GDS
+     - -22.5 (extracted)
+     - -146.9
+     - -6.9 FF, -21.6 SS
+     - 0
+     - 3,276
+     - 6,239 um2, 56%
+   * - `008_stripe_route <008_stripe_route.rst>`__
+     - 4ca3401
+     - stripe
+     - GDS
+     - +80.8 core (extracted)
+     - 0
+     - -9.5 FF, +5.2 SS
+     - 0
+     - 0
+     - 834.030 x 155.250 um, 75%
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe
