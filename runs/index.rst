@@ -111,7 +111,7 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
    * - `007_tile_routing <007_tile_routing.rst>`__, full detailed routing
-     - 135174b
+     - daeeabb
      - tile
      - detailed route, stopped at iteration 7
      - +7.3 (global route, after repair)
