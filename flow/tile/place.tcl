@@ -17,8 +17,12 @@ foreach port [get_ports scan_in*] {
     set load [lindex [$net getITerms] 0]
     if {[llength [$net getITerms]] == 1 && [string match BUF* [[[$load getInst] getMaster] getName]]} continue
     set box [[lindex [[[ord::get_db_block] findBTerm [get_name $port]] getBPins] 0] getBBox]
+    # Keep brackets out of the new names, because a bracketed name that is
+    # no bus bit is escaped differently in the netlist and the SPEF, and
+    # sign-off then finds no parasitics for it.
+    set name [string map {[ _ ] _} [$net getName]]
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name [$net getName]_buffer -net_name [$net getName]_buffered \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered \
         -location [list [expr {[$box xCenter] * 1e-3}] [expr {[$box yMax] * 1e-3 + 1.5}]]
 }
 
