@@ -10,45 +10,63 @@ the tiles' events into a 128-bit output link on its own 625 MHz clock,
 distributes the time base, and decodes configuration packets from a 32-bit
 downstream link.
 
-![placed tile](runs/tile_placed.png)
+![routed tile](runs/tile_routed.png)
 
-The placed tile (89.4 x 128.8 um), north at the top: pixel port, counters with
-the ranker, crossbar, lanes, and the south-edge receivers. The placed stripe is
-in [runs/stripe_placed.png](runs/stripe_placed.png).
+The routed tile (89.4 x 128.8 um), north at the top, signal and clock wires
+only: pixel port and counters with the ranker, the crossbar band, the lanes
+and the south-edge receivers. The placed tile and stripe are in
+[runs/tile_placed.png](runs/tile_placed.png) and
+[runs/stripe_placed.png](runs/stripe_placed.png).
 
 ## Status
 
-The design is not signed off. The RTL, the benches and the placement of both
-levels are in place, and the tile has a first clock tree (setup +9.8 ps at SS,
-hold +0.2 ps at FF and -3.3 ps at SS on two input ports, see
-[runs/006](runs/006_tile_clock_tree.rst)). Its detailed routing has not yet
-finished in reasonable time. The stripe's clock trees, routing, GDS and the
-whole sign-off run of both levels follow. RTL freeze has not been declared. Figures below come from commit
-a7f62f4 (RTL, flow and constraints), run as recorded in [runs/](runs/index.rst).
+The design is not signed off. Both levels have gone through scan, clock
+trees and routing to GDS once, and the sign-off command has run whole on
+each. The tile's detailed routing was stopped after iteration 4 with 3,210
+markers, so its layout is not yet clean (opens and shorts, slew and a few
+ps of setup and hold). The stripe routed clean but misses hold by 9.5 ps at
+FF and was built on views of an earlier clock-tree database of the tile.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+cause. RTL freeze is declared below.
+
+Figures come from commit 5ef208b and the runs recorded in
+[runs/](runs/index.rst): the tile from [007](runs/007_tile_routing.rst), the
+stripe from [008](runs/008_stripe_route.rst), the sign-off runs of
+[009](runs/009_first_signoff.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile -25.6 ps, stripe +164.8 ps (placed, ideal clock) | [tile](runs/002_tile_placement.rst), [stripe](runs/003_stripe_placement.rst) |
-| link_clk at SS | 1.6 ns | +302.8 ps (placed, ideal clock) | [stripe](runs/003_stripe_placement.rst) |
-| hold at FF | 8 ps uncertainty | stripe +14.3 ps core, +15.7 ps link (ideal clock); tile not run at FF | [stripe](runs/003_stripe_placement.rst) |
-| scan shift | 10 ns | constraints checked by the early sign-off; slack not run | open |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile -22.5 ps (17 endpoints), stripe +80.8 ps (extracted) | [009](runs/009_first_signoff.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks) | [009](runs/009_first_signoff.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile -3.4 ps FF, -14.0 ps SS (on `scan_in[6]`, a net without parasitics); stripe -9.5 ps FF | [009](runs/009_first_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | setup met; own shift simulation passes every chain | [009](runs/009_first_signoff.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 40,493 placed at LANES = 12 | [synthesis](runs/001_tile_first_synthesis.rst) |
-| tile utilisation | 52% starting | 51.9% floorplan, 53.1% placed | [tile](runs/002_tile_placement.rst) |
-| tile width | 88 to 90 um | 89.424 um | [tile](runs/002_tile_placement.rst) |
-| channels between tiles | at most 12 um | 10.56 to 10.61 um | [stripe](runs/003_stripe_placement.rst) |
-| stripe die | - | 834.030 x 155.250 um | [stripe](runs/003_stripe_placement.rst) |
-| SLVT share | at most 25% | none: the flow loads only LVT and RVT | flow settings |
-| static IR drop | 3% at 1.25x peak | not run | open |
+| tile instances | about 26,000 | 41,798 placed cells, 6,191 um2, at LANES = 12 | [009](runs/009_first_signoff.rst) |
+| tile utilisation | 52% starting | 51.9% floorplan, 56.5% routed | own outline check, [009](runs/009_first_signoff.rst) |
+| tile width | 88 to 90 um | 89.424 um | own outline check |
+| channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
+| stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
+| SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
+| routing | clean | tile 3,210 markers, 125 DRC deck markers; stripe 0 markers | [009](runs/009_first_signoff.rst) |
+| port skew | 5% of the period or 30 ps | tile 19.2 ps | [009](runs/009_first_signoff.rst) |
+| static IR drop | 3% at 1.25x peak | see [009](runs/009_first_signoff.rst) | [009](runs/009_first_signoff.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [mutants](runs/004_stripe_mutants.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.4%, stripe 98.4% and 98.0% | [mutants](runs/004_stripe_mutants.rst) |
 
-Nothing that CI runs is open, so there is no pending list yet. `LANES` is 12, the
-nearest of the accepted 12 to 20 to the planned size; the tile is still about
-54% over the 26,000-instance estimate.
+`LANES` is 12, the nearest of the accepted 12 to 20 to the planned size. The
+tile is about 60% over the 26,000-instance estimate.
+
+## RTL freeze
+
+The RTL and the benches are frozen at commit 693fdc6. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, given in its
+commit. The tile outline of 89.424 x 128.790 um (11,517 um2) comes from 52%
+utilisation of the frozen tile's synthesised and scan-swapped cells
+(5,735 um2) at a width of 89.424 um. The stripe's die is 834.030 x
+155.250 um (129,483 um2).
 
 ## Layout of the repository
 
@@ -80,5 +98,11 @@ on both levels, and beside them the tile and stripe flows through placement,
 the floorplan checks of both levels, and `signoff run --early` on each placed
 database. It ends with a line `ci: N passed, N failed`.
 
-`make tile-place` and `make stripe-place` build each level to placement in
-`build/`. Each stage reruns only when the content of its inputs changes.
+`make signoff` rebuilds both levels to GDS (`make tile-final`, then
+`make stripe-final stripe-gds` on the routed tile's views), runs
+`signoff run` on the tile and then the stripe, and then the project's own
+checks: `make own-scan` (scan shift simulation of every chain),
+`make own-xcheck` (four-state simulation after reset) and `make own-reports`
+(SLVT share, tile outline, channels, IR at 1.25 times peak load with both
+levels added, IR maps and flat timing across the hierarchy). It takes
+hours. Each stage reruns only when the content of its inputs changes.
