@@ -93,3 +93,18 @@ Causes, where known:
 The stripe was built on views of an earlier clock-tree database of the tile
 (before the gated-branch balancing), so its Liberty of the tile is an
 estimate. Its GDS holds the routed tile of 007.
+
+Own checks
+----------
+
+``make own-scan`` passed at both levels on the final netlists (tile: 8
+chains of 852 and 853 flip-flops, stripe: chains 0 to 7 of 7,343 to 7,352
+and chain 8 of 445, 0 bits wrong). ``make own-xcheck`` passed at both levels
+(tile 3 of 3 outputs, stripe 5 of 5). ``make own-slvt`` (0% SLVT at both
+levels), ``make own-outline`` (89.424 x 128.790 um, 51.90% starting
+utilisation) and ``make own-channels`` (channels 10.56 to 10.61 um, pitch
+99.984 to 100.032 um) passed. ``make own-ir`` and the tile's IR maps could
+not run, because the tile's run has no IR figures. The stripe's IR maps at
+peak load are `ir_stripe_VDD.png <ir_stripe_VDD.png>`__ (0.01 to 6.53 mV,
+worst 0.93% of 0.7 V, in the spine head) and `ir_stripe_VSS.png
+<ir_stripe_VSS.png>`__ (worst 1.10%), drawn by ``scripts/report/ir_maps.py``.
