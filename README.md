@@ -39,7 +39,8 @@ stripe from [008](runs/008_stripe_route.rst), the sign-off runs of
 | core_clk at SS | 1.0 ns, WNS >= 0 | tile -22.5 ps (17 endpoints), stripe +80.8 ps (extracted) | [009](runs/009_first_signoff.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks) | [009](runs/009_first_signoff.rst) |
 | hold at FF and SS | 8 ps uncertainty | tile -3.4 ps FF, -14.0 ps SS (on `scan_in[6]`, a net without parasitics); stripe -9.5 ps FF | [009](runs/009_first_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | setup met; own shift simulation passes every chain | [009](runs/009_first_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | setup met at both levels; `make own-scan` passes every chain | [009](runs/009_first_signoff.rst) |
+| no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [009](runs/009_first_signoff.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
@@ -52,7 +53,7 @@ stripe from [008](runs/008_stripe_route.rst), the sign-off runs of
 | SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
 | routing | clean | tile 3,210 markers, 125 DRC deck markers; stripe 0 markers | [009](runs/009_first_signoff.rst) |
 | port skew | 5% of the period or 30 ps | tile 19.2 ps | [009](runs/009_first_signoff.rst) |
-| static IR drop | 3% at 1.25x peak | see [009](runs/009_first_signoff.rst) | [009](runs/009_first_signoff.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | stripe 0.93% (VDD) and 1.10% (VSS) at 1.0x peak against its 1.8%; tile not measured | [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [mutants](runs/004_stripe_mutants.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.4%, stripe 98.4% and 98.0% | [mutants](runs/004_stripe_mutants.rst) |
 
