@@ -62,10 +62,11 @@ report_worst_slack -min
 report_tns -min
 
 # detailed routing
-# The router is stopped after four iterations. At this placement the
-# markers fall slowly after the third (27,530, 9,623, 9,136, 4,061, then
-# 3,276 to 2,440 over four more iterations of 10 minutes each), so a full run
-# takes hours. The markers that remain are listed as open in sign-off.
+# The router is stopped after iteration 4, its fifth pass. At this
+# placement the markers fall slowly after iteration 3 (27,530, 9,623,
+# 9,136, 4,061, then 3,276 to 2,440 over four more iterations of 10 minutes
+# each), so a full run takes hours. The markers that remain are listed as
+# open in sign-off.
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 4
 if {![design_is_routed]} {
     utl::error FLW 21 "Some nets are left unrouted."
