@@ -108,3 +108,23 @@ not run, because the tile's run has no IR figures. The stripe's IR maps at
 peak load are `ir_stripe_VDD.png <ir_stripe_VDD.png>`__ (0.01 to 6.53 mV,
 worst 0.93% of 0.7 V, in the spine head) and `ir_stripe_VSS.png
 <ir_stripe_VSS.png>`__ (worst 1.10%), drawn by ``scripts/report/ir_maps.py``.
+
+``make own-flat-timing`` read the stripe's and the tile's final netlists
+with each level's extracted SPEF (the tile's for each of its eight copies)
+and failed in every mode:
+
+.. code-block:: text
+
+   mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  verdict
+   func   SS      -22.5 ps   -1175.6 ps     -13.7 ps   -4321.2 ps  FAIL
+   func   FF      351.6 ps       0.0 ps      -9.5 ps    -512.1 ps  FAIL
+   shift  SS      754.4 ps       0.0 ps     -13.7 ps   -4321.2 ps  FAIL
+   shift  FF      878.5 ps       0.0 ps      -9.5 ps    -512.1 ps  FAIL
+
+The setup misses are the tile's own. The worst hold paths at SS run from
+the pixel inputs to tile 7's pixel port registers, whose clock arrives at
+884.2 ps, while the 50 ps minimum input delay counts from a mean arrival of
+779.9 ps. So the tiles' port registers sit about 100 ps after the mean of
+the flat design, which the stripe, built on views of an older tile, did not
+see. 4,512 of 356,717 drivers had no parasitics; that share and the mean
+arrival are not analysed yet.
