@@ -39,6 +39,7 @@ stripe from [008](runs/008_stripe_route.rst), the sign-off runs of
 | core_clk at SS | 1.0 ns, WNS >= 0 | tile -22.5 ps (17 endpoints), stripe +80.8 ps (extracted) | [009](runs/009_first_signoff.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks) | [009](runs/009_first_signoff.rst) |
 | hold at FF and SS | 8 ps uncertainty | tile -3.4 ps FF, -14.0 ps SS (on `scan_in[6]`, a net without parasitics); stripe -9.5 ps FF | [009](runs/009_first_signoff.rst) |
+| flat timing across the hierarchy | no negative slack | setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF (tile 7's pixel port registers) | [009](runs/009_first_signoff.rst) |
 | scan shift | 10 ns, 8 and 9 chains | setup met at both levels; `make own-scan` passes every chain | [009](runs/009_first_signoff.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [009](runs/009_first_signoff.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
