@@ -728,7 +728,12 @@ counters and the ranker's per-pixel compare slice sit below in pixel columns,
 with the crossbar's group stage under the 16 columns of its group. The
 reduction and the ranker core take the middle, and the lanes form a row above
 the south edge. The merge, the configuration registers and the time-base
-receivers sit at the centre of the south edge beside their pins. Across the
+receivers sit at the centre of the south edge beside their pins, in the
+middle third of a strip along that edge, and the first and last lanes take
+the two ends of the strip. Global placement holds each of these groups to a
+single rectangle. A group held to several rectangles is spread over their
+bounding box, which in the first routed tile piled two lanes onto the merge at
+full density and left the router's markers there. Across the
 89.424 um width the 512 pixel pins average 0.175 um, or 3.6 tracks of the
 0.048 um M5 pitch. The pins are placed three tracks apart within a pixel and
 14 tracks (0.672 um) per pixel, so the 128 pixels span 86 um with two free

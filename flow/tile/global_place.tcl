@@ -103,31 +103,60 @@ set unit_cells [dict remove $unit_cells mask rest]
 dict for {name cells} $unit_cells { dict set unit_area $name [cell_area $cells] }
 
 # size the bands to one density
-# The south unit takes the middle third of the bottom strip and the lanes
-# take both ends of it.
+# The south unit takes the middle third of the bottom strip, and the lanes
+# the band above it and both ends of the strip.
 set density [expr {[tcl::mathop::+ {*}[dict values $unit_area]] / double([$core dx]) / [$core dy]}]
 set south_width [expr {[$core dx] / 3 / [$site getWidth] * [$site getWidth]}]
 set south_left [expr {([$core xMin] + [$core xMax] - $south_width) / 2}]
 set south_right [expr {$south_left + $south_width}]
 set strip_rows [expr {int(ceil([dict get $unit_area south] / $density / $south_width / $row_height))}]
 set strip_top [expr {[$core yMin] + $strip_rows * $row_height}]
+
+# split the lanes between the strip's ends and the band
+# The placer spreads a region over the bounding box of its boxes, so a
+# lanes region of three boxes piled lanes onto the south unit at full
+# density. Each region is therefore one box, and whole lanes go to the ends
+# of the strip, the first ones to the west and the last ones to the east.
+set lane_cells [dict create]
+foreach inst [dict get $unit_cells lanes] {
+    regexp {^g_lane\\?\[(\d+)} [$inst getName] -> lane
+    dict lappend lane_cells $lane $inst
+}
+set lane_count [dict size $lane_cells]
+set lane_area [expr {[dict get $unit_area lanes] / $lane_count}]
+set end_area [expr {($south_left - [$core xMin]) * ($strip_top - [$core yMin])}]
+set end_lanes [expr {min(int($end_area * $density / $lane_area), ($lane_count - 1) / 2)}]
+set ends {west {} east {} band {}}
+dict for {lane cells} $lane_cells {
+    if {$lane < $end_lanes} {
+        dict lappend ends west {*}$cells
+    } elseif {$lane >= $lane_count - $end_lanes} {
+        dict lappend ends east {*}$cells
+    } else {
+        dict lappend ends band {*}$cells
+    }
+}
+dict set unit_cells lanes [dict get $ends band]
+dict set unit_area lanes [cell_area [dict get $ends band]]
+puts [format "Lanes: %d at each end of the south strip, %d in the band." $end_lanes [expr {$lane_count - 2 * $end_lanes}]]
+
+# hold the units from the north edge down
 set top [$core yMax]
 foreach name {north counters crossbar lanes} {
-    set area [expr {[dict get $unit_area $name] / $density}]
     if {$name eq "lanes"} {
         set bottom $strip_top
     } else {
+        set area [expr {[dict get $unit_area $name] / $density}]
         set bottom [expr {$top - int(round($area / [$core dx] / $row_height)) * $row_height}]
     }
-    set boxes [list [list [$core xMin] $bottom [$core xMax] $top]]
-    if {$name eq "lanes"} {
-        lappend boxes [list [$core xMin] [$core yMin] $south_left $strip_top]
-        lappend boxes [list $south_right [$core yMin] [$core xMax] $strip_top]
-    }
-    hold_unit $name [dict get $unit_cells $name] $boxes
+    hold_unit $name [dict get $unit_cells $name] [list [list [$core xMin] $bottom [$core xMax] $top]]
     set top $bottom
 }
 hold_unit south [dict get $unit_cells south] [list [list $south_left [$core yMin] $south_right $strip_top]]
+if {$end_lanes > 0} {
+    hold_unit lanes_west [dict get $ends west] [list [list [$core xMin] [$core yMin] $south_left $strip_top]]
+    hold_unit lanes_east [dict get $ends east] [list [list $south_right [$core yMin] [$core xMax] $strip_top]]
+}
 
 # global placement
 # The target density sits 8 points above the bands' own. The placer's

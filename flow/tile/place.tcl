@@ -26,6 +26,29 @@ foreach port [get_ports scan_in*] {
         -location [list [expr {[$box xCenter] * 1e-3}] [expr {[$box yMax] * 1e-3 + 1.5}]]
 }
 
+# buffer the scan outputs
+# The last flip-flop of a chain drives its port and its own functional
+# loads, so each port gets a buffer of its own on a new net that takes the
+# port's name.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [get_ports scan_out*] {
+    set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+    set net [$bterm getNet]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {[llength [$net getITerms]] == 1 && [string match BUF* [[$driver getMaster] getName]]} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ${name}_buffer]
+    if {[$net getName] eq [$bterm getName]} { $net rename ${name}_driver }
+    set port_net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xCenter] [expr {[$box yMax] + 1500}]
+    $buffer setPlacementStatus PLACED
+}
+
 # fan out the widest nets
 # repair_design strings the loads of a net such as the scan enable or the
 # reset along one chain of buffers, 15 deep across the tile. These nets get
