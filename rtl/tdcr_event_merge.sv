@@ -78,8 +78,16 @@ module tdcr_event_merge
     end
   end
 
+  // The assertions wait for the first reset, because the state is arbitrary
+  // until it arrives, and the stripe's reset tree brings it some cycles after
+  // power-up. The flag is set in an assertion's pass action, which synthesis
+  // skips with the assertions, so it adds no logic.
+  logic reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+
   // one grant, and one whenever a lane asks
-  assert property (@(posedge clk) disable iff (rst) $countones(grant) <= 1);
-  assert property (@(posedge clk) disable iff (rst) request == '0 || $countones(grant) == 1);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $countones(grant) <= 1);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) request == '0 || $countones(grant) == 1);
 
 endmodule

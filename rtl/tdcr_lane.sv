@@ -250,16 +250,24 @@ module tdcr_lane
 
   assign event_word = status_first ? {1'b1, older} : {1'b0, entry[read_pointer]};
 
+  // The assertions wait for the first reset, because the state is arbitrary
+  // until it arrives, and the stripe's reset tree brings it some cycles after
+  // power-up. The flag is set in an assertion's pass action, which synthesis
+  // skips with the assertions, so it adds no logic.
+  logic reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+
   // queue and status bookkeeping
-  assert property (@(posedge clk) disable iff (rst) fill <= FILL_BITS'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !newer_valid || older_valid);
-  assert property (@(posedge clk) disable iff (rst) !newer_valid || newer_ahead >= older_ahead);
-  assert property (@(posedge clk) disable iff (rst) !older_valid || older_ahead <= fill);
-  assert property (@(posedge clk) disable iff (rst) !newer_valid || newer_ahead <= fill);
-  assert property (@(posedge clk) disable iff (rst) !(pop_hit && older_valid) || older_ahead != '0);
-  assert property (@(posedge clk) disable iff (rst) !pop || request);
-  assert property (@(posedge clk) disable iff (rst) !(close_status && close_blank));
-  assert property (@(posedge clk) disable iff (rst) status_first == (older_valid && older_ahead == '0));
-  assert property (@(posedge clk) disable iff (rst) queue_ready == (fill != '0));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill <= FILL_BITS'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || older_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || newer_ahead >= older_ahead);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !older_valid || older_ahead <= fill);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || newer_ahead <= fill);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop_hit && older_valid) || older_ahead != '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !pop || request);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(close_status && close_blank));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) status_first == (older_valid && older_ahead == '0));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_ready == (fill != '0));
 
 endmodule

@@ -439,14 +439,22 @@ module tdcr_ranker
     bind_pixel <= next_pixel;
   end
 
+  // The assertions wait for the first reset, because the state is arbitrary
+  // until it arrives, and the stripe's reset tree brings it some cycles after
+  // power-up. The flag is set in an assertion's pass action, which synthesis
+  // skips with the assertions, so it adds no logic.
+  logic reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+
   // fixed schedule and complete placement
   assert property (@(posedge clk) EXTRACT_STEP + EXTRACT_STEPS <= LOAD_STEP);
-  assert property (@(posedge clk) disable iff (rst) !ranking || (step >= STEP_BITS'(1) && step <= STEP_BITS'(REBIND_CYCLES)));
-  assert property (@(posedge clk) disable iff (rst) !(ranking && step <= STEP_BITS'(TIE_STEP)) || $countones(selected) + int'(quota) == LANES);
-  assert property (@(posedge clk) disable iff (rst) !(ranking && step <= STEP_BITS'(TIE_STEP)) || quota != '0);
-  assert property (@(posedge clk) disable iff (rst) !(ranking && step > STEP_BITS'(QUOTA_STEP)) || $countones(split) <= 1);
-  assert property (@(posedge clk) disable iff (rst) !(ranking && step == STEP_BITS'(EXTRACT_STEP)) || $countones(selected) == int'(lanes_used));
-  assert property (@(posedge clk) disable iff (rst) !rebind || selected == '0);
-  assert property (@(posedge clk) disable iff (rst) !accept || selected == '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !ranking || (step >= STEP_BITS'(1) && step <= STEP_BITS'(REBIND_CYCLES)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step <= STEP_BITS'(TIE_STEP)) || $countones(selected) + int'(quota) == LANES);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step <= STEP_BITS'(TIE_STEP)) || quota != '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step > STEP_BITS'(QUOTA_STEP)) || $countones(split) <= 1);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step == STEP_BITS'(EXTRACT_STEP)) || $countones(selected) == int'(lanes_used));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !rebind || selected == '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !accept || selected == '0);
 
 endmodule

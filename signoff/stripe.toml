@@ -65,6 +65,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after global placement; chains 0 to 7 continue through the tiles"
 
+# tile 0's scan inputs after the stitch
+[[inserted]]
+hold = { "g_tile[0].u_tile/scan_in" = 0 }
+stage = "layout"
+reason = "The stitch feeds tile 0's scan inputs from the last spine flip-flop of each chain, where the RTL feeds them from the scan_in ports. The tile reads them only in scan shift. Its RTL leaves scan_in unread, and the tile's own rtl check proves its netlist equal to that RTL with scan_en and test_mode at 0, so their value changes nothing in functional mode. The scan shift simulation tests the chain order."
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
