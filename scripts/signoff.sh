@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 out=build/signoff-run
 mkdir -p "$out"
 rm -f "$out"/*.result
-failed=0
 
 # run one step with its log
 step() {
@@ -21,26 +20,29 @@ step() {
         echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
         tail -15 "$out/$name.log" | sed 's/^/    /'
         echo fail > "$out/$name.result"
-        failed=$((failed + 1))
     fi
 }
 
-# tile to GDS and its whole sign-off run
-step tile-build make tile-final
-step tile-signoff signoff run signoff/tile.toml
+# tile to GDS
+step tile-build make tile-final tile-pictures
 
-# stripe on the routed tile's views, to GDS, and its whole sign-off run
+# the tile's sign-off runs beside the stripe's build on the tile's views
+step tile-signoff signoff run signoff/tile.toml &
+tile_signoff=$!
 step stripe-build make stripe-final stripe-gds
+wait "$tile_signoff"
 step stripe-signoff signoff run signoff/stripe.toml
 
-# the project's own checks
+# the project's own checks and the hand-off views
 step own-scan make own-scan
 step own-xcheck make own-xcheck
 step own-reports make own-reports
+step handoff make handoff
 
 # verdicts
 for level in tile stripe; do
     grep -h "^SIGNOFF" "$out/$level-signoff.log" | sed "s/^/signoff: $level: /"
 done
+failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "signoff: $failed steps failed"
 [ "$failed" -eq 0 ]

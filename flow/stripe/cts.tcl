@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 file mkdir $build/reports
 
 # Clock wires on M5
@@ -21,7 +20,7 @@ set leaf_cell BUFx8_ASAP7_75t_L
 set pad_cell BUFx4_ASAP7_75t_L
 set repeater_reach 110.0
 
-# Find the tiles, west to east, and their clock pins
+# Find the tiles, west to east, and the spine head
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tdcr_tile"} {
@@ -30,6 +29,7 @@ foreach inst [$block getInsts] {
 }
 set tiles [lmap tile [lsort -integer -index 0 $tiles] {lindex $tile 1}]
 set tile_bottom [[[lindex $tiles 0] getBBox] yMin]
+set tile_west [[[lindex $tiles 0] getBBox] xMin]
 set ::head_west [[lindex [[$block findRegion spine_head] getBoundaries] 0] xMin]
 set ::head_group [$block findGroup spine_head]
 
@@ -85,7 +85,7 @@ foreach iterm [$clock_net getITerms] {
     dict lappend columns head $iterm
     continue
   }
-  set column [expr {max(0, min([llength $tiles] - 1, int(floor(($x - 5280) / (100.0 * $dbu)))))}]
+  set column [expr {max(0, min([llength $tiles] - 1, int(floor(($x - $tile_west) / (100.0 * $dbu)))))}]
   dict lappend columns $column $iterm
 }
 
@@ -128,6 +128,7 @@ set leaves [trunk_node clock_trunk $root 0 [expr {[llength $tiles] - 1}]]
 # the spine registers under the tile through another, whose tree is built
 # below and then delayed to meet the tile's own insertion delay.
 set tap_nets {}
+set tap_drivers {}
 foreach {column leaf} $leaves {
   set tile [lindex $tiles $column]
   lassign [$leaf getLocation] x y
@@ -139,6 +140,7 @@ foreach {column leaf} $leaves {
     $iterm connect [output_net $spine_driver]
   }
   dict set tap_nets $column [output_net $spine_driver]
+  dict set tap_drivers $column $spine_driver
 }
 
 # Head tap
@@ -161,6 +163,7 @@ foreach iterm [dict get $columns head] {
   $iterm connect [output_net $head_driver]
 }
 dict set tap_nets head [output_net $head_driver]
+dict set tap_drivers head $head_driver
 puts "stripe: core clock trunk to [llength $tiles] tiles and the spine head"
 
 # Build the register trees below the taps
@@ -275,18 +278,22 @@ proc column_arrivals {corner} {
 
 # Delay some loads of a net by a chain of buffers
 # Each buffer goes between the net's driver and the loads, and the next
-# one in front of that buffer.
+# one in front of that buffer. Where the loads are more than one pin, the
+# buffer next to them is of the driver's own cell, so that they keep the
+# drive they had and the stage adds little more than its own delay. With
+# a weaker pad there, the columns overshot their target by up to 21 ps.
 set padding 0
 proc pad_pins {iterms count} {
   global pad_cell padding block
   set net [[lindex $iterms 0] getNet]
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   lassign [[$driver getInst] getLocation] x y
+  set first_cell [expr {[llength $iterms] > 1 ? [[[$driver getInst] getMaster] getName] : $pad_cell}]
   for {set i 0} {$i < $count} {incr i} {
     set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set before [lmap iterm [$net getITerms] {$iterm getInst}]
     incr padding
-    insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins $loads \
+    insert_buffer -buffer_cell [expr {$i == 0 ? $first_cell : $pad_cell}] -net [$net getName] -load_pins $loads \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name clock_pad$padding -net_name clock_pad${padding}_net
 
@@ -331,20 +338,21 @@ proc ungated_loads {net} {
 # gate and its subtree, and groups of different sizes differ among
 # themselves. Every group is brought to the latest group of its tap at FF,
 # where hold is decided, a gate by buffers in front of its clock pin, the
-# ungated registers by buffers in front of their subtree. A buffer adds
-# about 10 ps there, so each round adds the stages for most of the gap and
-# measures again.
-set stage_delay 10.0
+# ungated registers by buffers in front of their subtree. A pad buffer
+# adds about 13 ps there, so each round adds the stages for most of the
+# gap and measures again. The latest group is taken once, so that an
+# overshoot does not ratchet it up.
+set stage_delay 13.0
 mark_columns
-for {set round 1} {$round <= 6} {incr round} {
-  set means [group_arrivals FF]
-  set latest {}
-  dict for {key mean} $means {
-    set column [lindex $key 0]
-    if {![dict exists $latest $column] || $mean > [dict get $latest $column]} {
-      dict set latest $column $mean
-    }
+set means [group_arrivals FF]
+set latest {}
+dict for {key mean} $means {
+  set column [lindex $key 0]
+  if {![dict exists $latest $column] || $mean > [dict get $latest $column]} {
+    dict set latest $column $mean
   }
+}
+for {set round 1} {$round <= 6} {incr round} {
   set added 0
   dict for {key mean} $means {
     lassign $key column group
@@ -364,13 +372,15 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$added} break
   estimate_parasitics -placement
   mark_columns
+  set means [group_arrivals FF]
 }
 
 # Balance tiles and spine at FF
 # Each column's spine registers and the spine head's are brought to the
 # latest of them, and each tile's registers to 20 ps ahead of that: a
-# column by buffers at its spine tap, a tile by buffers in front of its
-# clock pin. The tiles lead because a pixel input has only 50 ps of hold
+# column by buffers in front of its tap driver, a tile by buffers in front
+# of its clock pin. Both pad a single pin, so every stage adds the same
+# delay. The tiles lead because a pixel input has only 50 ps of hold
 # budget against the mean arrival and reaches its tile through a buffer
 # alone, so the tile's own margin must cover the derates on the clock
 # paths. The target is taken once, so that an overshoot does not ratchet
@@ -381,11 +391,11 @@ set target [tcl::mathfunc::max {*}[dict values [dict filter $arrivals key spine,
   {*}[lmap value [dict values [dict filter $arrivals key tile,*]] {expr {$value + $tile_lead}}]]
 for {set round 1} {$round <= 6} {incr round} {
   set added 0
-  dict for {column net} $tap_nets {
+  foreach column [dict keys $tap_drivers] {
     set spine [dict get $arrivals spine,$column]
     if {$target - $spine >= 5.0} {
       set stages [expr {max(1, int(floor(($target - $spine) * 0.8 / $stage_delay)))}]
-      pad_pins [input_loads $net] $stages
+      pad_pins [list [[dict get $tap_drivers $column] findITerm A]] $stages
       incr added $stages
     }
     if {$column eq "head"} continue

@@ -2,7 +2,7 @@
 
 source $::env(STRIPE_FLOW)/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_3_eco
 
 # Fill the rows
 # Fill cells carry no metal but the rails, so they go in after routing.

@@ -24,8 +24,9 @@ report_tns -min
 
 # Repair on the global routes
 # The routes come out longer than the placement estimate, so slew, setup
-# and hold are repaired again at both corners with the margins of the
-# tree stage.
+# and hold are repaired again at both corners. Hold gets 20 ps of margin,
+# because the first routed stripe lost 14.5 ps of hold at FF from these
+# routes to its extracted parasitics, and setup has 80 ps to spare.
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 global_route -start_incremental
 adopt_fenced
@@ -34,7 +35,7 @@ detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 adopt_fenced
 lower_into_spine

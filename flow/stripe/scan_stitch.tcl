@@ -268,4 +268,50 @@ while {$removed} {
     incr removed
   }
 }
+
+# Buffer the scan ports that the stitch left bare
+# buffer_ports ran before the chains existed, so a scan input without a
+# load then (scan_in[8]) has none, and a chain end may drive its port
+# straight from a flip-flop. The new names carry no brackets, because a
+# bracketed name that is no bus bit is escaped differently in the netlist
+# and the SPEF.
+set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^scan_(in|out)\[[0-9]+\]$} $port -> direction]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    error "stripe: scan port $port reaches no cell after stitching"
+  }
+  set iterms [$net getITerms]
+  set cell [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match BUF* [[$cell getMaster] getName]]} continue
+  set name [string map {[ _ ] _} $port]
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$direction eq "in"} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered \
+      -location [list [expr {$core_east - 1.5}] $y]
+  } else {
+    # Put the buffer between the port and its driver's net, which keeps
+    # its other loads.
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    if {[$net getName] eq $port} {
+      $net rename ${name}_driver
+    }
+    set port_net [odb::dbNet_create $block $port]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation [expr {round(($core_east - 1.5) * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "stripe: buffered scan port $port"
+  incr buffered
+}
+puts "stripe: $buffered scan ports buffered after stitching"
 write_stage 3_2_scan

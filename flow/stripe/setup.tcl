@@ -66,6 +66,14 @@ proc read_stage {name} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Worst and total negative slack of one corner and side, in ps
+proc corner_slack {corner side} {
+  set scene [sta::find_scene $corner]
+  set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+  return [format "WNS %8.1f ps  TNS %10.1f ps" $worst $total]
+}
+
 proc write_stage {name} {
   global build
   write_db $build/$name.odb

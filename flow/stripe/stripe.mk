@@ -7,6 +7,11 @@ STRIPE_LOGS := $(STRIPE_BUILD)/logs
 STRIPE_CORES := 4
 STRIPE_SDC := constraints/stripe_func.sdc
 
+# Routing and the routed ECO run on threads of their own
+# Detailed routing is most of the stripe's run time, and the other stages
+# gain little from more threads.
+STRIPE_ROUTE_CORES ?= 12
+
 # The tile's routed database, from the tile flow
 STRIPE_TILE_ODB ?= build/tile/6_final.odb
 STRIPE_TILE_VIEWS := $(STRIPE_BUILD)/tile-views
@@ -22,9 +27,10 @@ STRIPE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) 
   TILE_VIEWS=$(abspath $(STRIPE_TILE_VIEWS)) \
   DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 STRIPE_TOOLS := $(shell yosys -V; openroad -version)
-STRIPE_OPENROAD := env DONT_USE_CELLS="$(STRIPE_DONT_USE)" STRIPE_FLOW=$(STRIPE_FLOW) STRIPE_BUILD=$(STRIPE_BUILD) \
-  TILE_VIEWS=$(STRIPE_TILE_VIEWS) STRIPE_SDC=$(STRIPE_SDC) STRIPE_CORES=$(STRIPE_CORES) \
-  openroad -no_init -no_splash -exit -threads $(STRIPE_CORES)
+stripe-openroad = env DONT_USE_CELLS="$(STRIPE_DONT_USE)" STRIPE_FLOW=$(STRIPE_FLOW) STRIPE_BUILD=$(STRIPE_BUILD) \
+  TILE_VIEWS=$(STRIPE_TILE_VIEWS) STRIPE_SDC=$(STRIPE_SDC) STRIPE_CORES=$(1) \
+  openroad -no_init -no_splash -exit -threads $(1)
+STRIPE_OPENROAD := $(call stripe-openroad,$(STRIPE_CORES))
 
 .PHONY: stripe tile-views stripe-synth stripe-floorplan stripe-place stripe-report stripe-check stripe-sources stripe-clean FORCE
 
@@ -85,16 +91,17 @@ $(STRIPE_BUILD)/1_synth.v: $(STRIPE_STAMPS)/synth.sha
 STRIPE_COMMON := $(STRIPE_FLOW)/setup.tcl $(STRIPE_SDC) $(STRIPE_TILE_LEF) \
   $(STRIPE_TILE_VIEWS)/tdcr_tile_slow.lib $(STRIPE_TILE_VIEWS)/tdcr_tile_fast.lib
 
-# One stage: the database it writes, its script and the database it reads
+# One stage: the database it writes, its script, the database it reads
+# and, if not the default, its thread count
 define stripe-stage
 $(STRIPE_STAMPS)/$(1).sha: $(3) $(STRIPE_FLOW)/$(2).tcl $(STRIPE_COMMON) FORCE
-	$$(call stripe-stamp,$(STRIPE_CORES) $(STRIPE_TOOLS))
+	$$(call stripe-stamp,$(or $(4),$(STRIPE_CORES)) $(STRIPE_TOOLS))
 
 $(STRIPE_BUILD)/$(1).odb: $(STRIPE_STAMPS)/$(1).sha
 	@mkdir -p $(STRIPE_LOGS)
-	@echo "stripe: $(2)"
+	@echo "stripe: $(2) on $(or $(4),$(STRIPE_CORES)) threads"
 	@start=$$$$(date +%s); \
-	$(STRIPE_OPENROAD) $(STRIPE_FLOW)/$(2).tcl > $(STRIPE_LOGS)/$(2).log 2>&1 \
+	$(call stripe-openroad,$(or $(4),$(STRIPE_CORES))) $(STRIPE_FLOW)/$(2).tcl > $(STRIPE_LOGS)/$(2).log 2>&1 \
 	  || { grep -v STA-1 $(STRIPE_LOGS)/$(2).log | tail -30; exit 1; }; \
 	grep -h "^stripe:" $(STRIPE_LOGS)/$(2).log; \
 	echo "stripe: $(2) took $$$$(( $$$$(date +%s) - start )) s"
@@ -132,23 +139,40 @@ signoff/stripe_bumps.toml: $(STRIPE_BUILD)/2_4_pdn.odb $(STRIPE_FLOW)/bump_sourc
 	  openroad -no_init -no_splash -exit $(STRIPE_FLOW)/bump_sources.tcl
 
 # Clock trees, routing and final views
-# The tile's routed GDS is merged into the stripe's when it exists.
 STRIPE_MODES := func shift
 STRIPE_TILE_GDS ?= build/tile/6_final.gds
 STRIPE_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: stripe-cts stripe-route stripe-final stripe-gds
+.PHONY: stripe-cts stripe-route stripe-eco stripe-final stripe-gds
 
 stripe-cts: $(STRIPE_BUILD)/4_cts.odb $(STRIPE_MODES:%=$(STRIPE_BUILD)/reports/4_cts_%.rpt)
 stripe-route: $(STRIPE_BUILD)/5_route.odb
+stripe-eco: $(STRIPE_BUILD)/5_3_eco.odb
 stripe-final: $(STRIPE_BUILD)/6_final.odb $(STRIPE_MODES:%=$(STRIPE_BUILD)/reports/6_final_%.rpt)
 stripe-gds: $(STRIPE_BUILD)/6_final.gds
 
 $(eval $(call stripe-stage,4_1_tree,cts,$(STRIPE_BUILD)/3_place.odb))
 $(eval $(call stripe-stage,4_cts,cts_repair,$(STRIPE_BUILD)/4_1_tree.odb))
-$(eval $(call stripe-stage,5_1_global_route,global_route,$(STRIPE_BUILD)/4_cts.odb))
-$(eval $(call stripe-stage,5_route,detail_route,$(STRIPE_BUILD)/5_1_global_route.odb))
-$(eval $(call stripe-stage,6_final,final,$(STRIPE_BUILD)/5_route.odb))
+$(eval $(call stripe-stage,5_1_global_route,global_route,$(STRIPE_BUILD)/4_cts.odb,$(STRIPE_ROUTE_CORES)))
+$(eval $(call stripe-stage,5_route,detail_route,$(STRIPE_BUILD)/5_1_global_route.odb,$(STRIPE_ROUTE_CORES)))
+
+# Parasitics of the routed stripe for the ECO
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the wires in memory.
+$(STRIPE_STAMPS)/5_route_spef.sha: $(STRIPE_BUILD)/5_route.odb $(STRIPE_FLOW)/extract.tcl $(STRIPE_COMMON) FORCE
+	$(call stripe-stamp,$(STRIPE_TOOLS))
+
+$(STRIPE_BUILD)/5_route.spef: $(STRIPE_STAMPS)/5_route_spef.sha
+	@mkdir -p $(STRIPE_LOGS)
+	@echo "stripe: extraction of 5_route"
+	@start=$$(date +%s); \
+	env STRIPE_STAGE=5_route $(STRIPE_OPENROAD) $(STRIPE_FLOW)/extract.tcl > $(STRIPE_LOGS)/extract_5_route.log 2>&1 \
+	  || { grep -v STA-1 $(STRIPE_LOGS)/extract_5_route.log | tail -30; exit 1; }; \
+	grep -h "^stripe:" $(STRIPE_LOGS)/extract_5_route.log; \
+	echo "stripe: extraction of 5_route took $$(( $$(date +%s) - start )) s"
+
+$(eval $(call stripe-stage,5_3_eco,eco,$(STRIPE_BUILD)/5_route.odb $(STRIPE_BUILD)/5_route.spef,$(STRIPE_ROUTE_CORES)))
+$(eval $(call stripe-stage,6_final,final,$(STRIPE_BUILD)/5_3_eco.odb))
 
 # Timing of each stage and mode, one session each
 define stripe-timing
@@ -173,12 +197,13 @@ $(foreach stage,4_cts 6_final,$(foreach mode,$(STRIPE_MODES),$(eval $(call strip
 # The technology file names its LEFs relative to the DEF's folder, where
 # KLayout looks for them; from anywhere else the GDS loses its vias with
 # only a warning.
-$(STRIPE_STAMPS)/gds.sha: $(STRIPE_BUILD)/6_final.odb $(STRIPE_TILE_LEF) $(wildcard $(STRIPE_TILE_GDS)) FORCE
+$(STRIPE_STAMPS)/gds.sha: $(STRIPE_BUILD)/6_final.odb $(STRIPE_TILE_LEF) $(STRIPE_TILE_GDS) FORCE
 	$(call stripe-stamp,$(shell klayout -v))
 
 $(STRIPE_BUILD)/6_final.gds: $(STRIPE_STAMPS)/gds.sha
 	@mkdir -p $(STRIPE_LOGS)
 	@echo "stripe: gds"
+	@test -s $(STRIPE_TILE_GDS) || { echo "stripe: no tile GDS at $(STRIPE_TILE_GDS), so the tiles would stream empty"; exit 1; }
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(STRIPE_KIT)/KLayout/asap7.lyt --output $(STRIPE_BUILD)/klayout.lyt \
@@ -186,13 +211,11 @@ $(STRIPE_BUILD)/6_final.gds: $(STRIPE_STAMPS)/gds.sha
 	    $(STRIPE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(STRIPE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(abspath $(STRIPE_TILE_LEF)) \
 	  --reference-dir $(STRIPE_BUILD) > $(STRIPE_LOGS)/gds.log 2>&1 || { tail -20 $(STRIPE_LOGS)/gds.log; exit 1; }; \
-	if [ -f $(STRIPE_TILE_GDS) ]; then tile_gds=$(abspath $(STRIPE_TILE_GDS)); empty=; \
-	else tile_gds=; empty=tdcr_tile; echo "stripe: no $(STRIPE_TILE_GDS), so the tiles stay empty cells"; fi; \
-	env GDS_ALLOW_EMPTY=$$empty klayout -zz -rd design_name=tdcr_stripe \
+	env -u GDS_ALLOW_EMPTY klayout -zz -rd design_name=tdcr_stripe \
 	  -rd in_def=$(STRIPE_BUILD)/6_final.def \
-	  -rd in_files="$(STRIPE_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(STRIPE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $$tile_gds" \
+	  -rd in_files="$(STRIPE_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(STRIPE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(abspath $(STRIPE_TILE_GDS))" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(STRIPE_BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(STRIPE_LOGS)/gds.log 2>&1 || { tail -20 $(STRIPE_LOGS)/gds.log; exit 1; }; \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(STRIPE_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(STRIPE_LOGS)/gds.log; exit 1; }; \
 	grep -h "ERROR\|WARN" $(STRIPE_LOGS)/gds.log | head -20; \
 	echo "stripe: gds took $$(( $$(date +%s) - start )) s"
 

@@ -33,14 +33,6 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Worst and total negative slack of one corner and side, in ps
-proc corner_slack {corner side} {
-  set scene [sta::find_scene $corner]
-  set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-  return [format "WNS %8.1f ps  TNS %10.1f ps" $worst $total]
-}
-
 sta::redirect_file_begin $report_file
 puts "Stage $stage, mode $mode ([file tail $sdc]), [expr {$routed ? "extracted" : "estimated"}] parasitics"
 puts ""

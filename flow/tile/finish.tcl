@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
-read_db $::env(TILE_BUILD)/5_route.odb
+read_db $::env(TILE_BUILD)/5_eco.odb
 
 # fill the free sites
 # Decap cells are left out, because their inner M1 shapes can break spacing

@@ -38,6 +38,11 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# hold slew to the sign-off limit
+# The kit's tables allow more at the fast corners, while sign-off takes
+# 320 ps at every corner.
+set_max_transition 320 [current_design]
+
 # repair on the global routes
 # The routes come out slower than the placement estimate, so slew, setup and
 # hold are repaired again at both corners with the margins of the tree stage.
@@ -62,12 +67,9 @@ report_worst_slack -min
 report_tns -min
 
 # detailed routing
-# The router is stopped after iteration 4, its fifth pass. At this
-# placement the markers fall slowly after iteration 3 (27,530, 9,623,
-# 9,136, 4,061, then 3,276 to 2,440 over four more iterations of 10 minutes
-# each), so a full run takes hours. The markers that remain are listed as
-# open in sign-off.
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 4
+# Twenty iterations are the most it may take. The first placement needed
+# hours, with two lanes piled onto the merge, and was stopped after eight.
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 20
 if {![design_is_routed]} {
     utl::error FLW 21 "Some nets are left unrouted."
 }

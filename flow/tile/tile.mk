@@ -141,6 +141,20 @@ $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_ROUTE_SCRIPTS) $(TILE_S
 $(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/route.sha
 	$(call tile-close-stage,route,route,,$(TILE_ROUTE_CORES))
 
+# Routed repair: slew, setup and hold on extracted parasitics, with only
+# the touched nets routed again
+# It reads the parasitics that the routed stage's timing report extracts.
+TILE_ECO_SCRIPTS := $(addprefix $(TILE_FLOW)/,corners.tcl checks.tcl eco.tcl)
+
+.PHONY: tile-eco
+tile-eco: $(TILE_BUILD)/5_eco.odb
+
+$(TILE_STAMPS)/eco.sha: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/reports/5_route_func.rpt $(TILE_ECO_SCRIPTS) $(TILE_SDC) FORCE
+	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS) -threads $(TILE_ROUTE_CORES))
+
+$(TILE_BUILD)/5_eco.odb: $(TILE_STAMPS)/eco.sha
+	$(call tile-close-stage,eco,eco,,$(TILE_ROUTE_CORES))
+
 # Finishing: fill, final checks and the final database, DEF and netlist
 TILE_FINISH_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl checks.tcl finish.tcl)
 
@@ -149,7 +163,7 @@ TILE_FINISH_SCRIPTS := $(addprefix $(TILE_FLOW)/,libraries.tcl checks.tcl finish
 tile-final: $(TILE_BUILD)/6_final.odb tile-gds $(TILE_MODES:%=$(TILE_BUILD)/reports/6_final_%.rpt)
 tile-gds: $(TILE_BUILD)/6_final.gds
 
-$(TILE_STAMPS)/finish.sha: $(TILE_BUILD)/5_route.odb $(TILE_FINISH_SCRIPTS) FORCE
+$(TILE_STAMPS)/finish.sha: $(TILE_BUILD)/5_eco.odb $(TILE_FINISH_SCRIPTS) FORCE
 	$(call tile-stamp,$(TILE_ENV) $(TILE_TOOLS))
 
 $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/finish.sha
