@@ -75,6 +75,9 @@ repair_timing -hold -hold_margin 6
 report_corners "Repaired, estimated"
 
 # legalise the new and changed cells alone
+# They keep a site from every other cell, so that none of them takes the
+# access points of an old cell's pins.
+set_placement_padding -global -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -85,111 +88,27 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# unroute every net whose pins changed
-proc unroute {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set rerouted {}
+# route every signal net again from its guides
+# Routing only the changed nets stopped in its third iteration on pins of
+# untouched nets that the router had torn up (DRT-1231, on a different pin
+# each time), so every signal wire is removed and the router starts again
+# from the guides. The unchanged nets keep the guides of the global
+# routing above, and the changed ones get new guides.
+set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} continue
-    unroute $net
-    dict set rerouted $name 1
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} { incr changed }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set changed_nets [dict size $rerouted]
-
-# unroute the nets of the cells beside each new or changed cell
-# A new cell can take the access points of its neighbours' pins, and the
-# router then stops on such a pin (DRT-1231) with its old wire still in
-# place, so the nets of every cell within a micron in the same or the
-# adjacent rows are routed again too.
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $rows $y]} continue
-        foreach other [dict get $rows $y] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < [$box xMin] - 1000 || [$other_box xMin] > [$box xMax] + 1000} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                if {[dict exists $rerouted [$net getName]]} continue
-                unroute $net
-                dict set rerouted [$net getName] 1
-            }
-        }
-    }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $changed_nets changed nets and [expr {[dict size $rerouted] - $changed_nets}] nets beside them to route again."
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $changed nets changed."
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.drc
-
-# keep guides on the changed nets alone
-# The detailed router routes every net that has guides, so with the old
-# guides kept it would lay a second route over every existing wire.
-set guides {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    set kept {}
-    foreach guide [$net getGuides] {
-        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    if {[llength $kept]} {
-        dict set guides [$net getName] $kept
-        $net clearGuides
-    }
-}
-
-# Give a net its guides back.
-proc restore_guides {net} {
-    global guides
-    if {![dict exists $guides [$net getName]]} {
-        utl::error FLW 23 "No guides kept for [$net getName]."
-    }
-    foreach kept [dict get $guides [$net getName]] {
-        lassign $kept layer via_layer box term jumper
-        set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-        $guide setIsConnectedToTerm $term
-        $guide setIsJumper $jumper
-    }
-}
-
-# route the changed nets in detail
-# Should the router still stop with DRT-1231 on a pin of an untouched net,
-# that net is unrouted, given its guides back and the router runs again,
-# at most three times. The pin is read from the router's log.
-set attempt 1
-set route_log $reports/5_eco_route.log
-while {[catch {tee -file $route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1 \
-        -droute_end_iter 20]}]} {
-    set stream [open $route_log]
-    set found [regexp {Pin (\S+)/(\S+) does not have access point} [read $stream] -> cell pin]
-    close $stream
-    if {$attempt > 3 || !$found} {
-        utl::error FLW 24 "Detailed routing of the repair failed, see $route_log."
-    }
-    set net [[[$block findInst $cell] findITerm $pin] getNet]
-    if {[dict exists $rerouted [$net getName]]} {
-        utl::error FLW 25 "No access point on $cell/$pin, whose net [$net getName] was already routed again."
-    }
-    puts "ECO: no access point on $cell/$pin, so [$net getName] is routed again."
-    unroute $net
-    restore_guides $net
-    dict set rerouted [$net getName] 1
-    incr attempt
-}
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1 -droute_end_iter 20
 if {![design_is_routed]} {
     utl::error FLW 22 "Some nets are left unrouted after the repair."
 }
