@@ -39,6 +39,24 @@ proc report_corners {label} {
 report_corners "Routed"
 report_check_types -max_slew -max_capacitance -violators
 
+# keep the routes when nothing fails
+# The repair below routes again and is kept for what the routing stage
+# leaves, so it runs only when the extracted routes miss a limit.
+set worst {}
+foreach corner {ss ff} {
+    foreach side {max min} {
+        lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    }
+}
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {[tcl::mathfunc::min {*}$worst] >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+    puts "ECO: no miss on the extracted routes, so the routes stay as they are."
+    write_db $::env(TILE_BUILD)/5_eco.odb
+    exit
+}
+puts "ECO: worst slack [tcl::mathfunc::min {*}$worst] ps, $slew_misses slew and $cap_misses capacitance misses."
+
 # note every cell and every net's pins
 proc cell_state {inst} {
     return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -92,23 +110,80 @@ set_placement_padding -global -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# route every signal net again from its guides
-# Routing only the changed nets stopped in its third iteration on pins of
-# untouched nets that the router had torn up (DRT-1231, on a different pin
-# each time), so every signal wire is removed and the router starts again
-# from the guides. The unchanged nets keep the guides of the global
-# routing above, and the changed ones get new guides.
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} { incr changed }
+# unroute every net whose pins changed
+proc unroute {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $changed nets changed."
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} continue
+    unroute $net
+    dict set rerouted $name 1
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [dict size $rerouted] nets to route again."
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.drc
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1 -droute_end_iter 20
+
+# keep guides on the changed nets alone
+# The detailed router routes every net that has guides, so with the old
+# guides kept it would lay a second route over every existing wire.
+set guides {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    set kept {}
+    foreach guide [$net getGuides] {
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $kept]} {
+        dict set guides [$net getName] $kept
+        $net clearGuides
+    }
+}
+
+# Give a net its guides back.
+proc restore_guides {net} {
+    global guides
+    if {![dict exists $guides [$net getName]]} {
+        utl::error FLW 23 "No guides kept for [$net getName]."
+    }
+    foreach kept [dict get $guides [$net getName]] {
+        lassign $kept layer via_layer box term jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+    }
+}
+
+# route the changed nets in detail
+# The router can stop with DRT-1231 on a pin of an untouched net that it
+# has torn up. That net is unrouted, given its guides back and the router
+# runs again, at most three times. The pin is read from the router's log.
+# On the first routed tile this happened in the third iteration on a
+# different pin each time, and removing every wire to route the whole
+# tile again stopped global routing (GRT-0232), so the routing stage
+# repairs slew with a margin and this stage is the fallback.
+set attempt 1
+set route_log $reports/5_eco_route.log
+while {[catch {tee -file $route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1 \
+        -droute_end_iter 20]}]} {
+    set stream [open $route_log]
+    set found [regexp {Pin (\S+)/(\S+) does not have access point} [read $stream] -> cell pin]
+    close $stream
+    if {$attempt > 3 || !$found} {
+        utl::error FLW 24 "Detailed routing of the repair failed, see $route_log."
+    }
+    set net [[[$block findInst $cell] findITerm $pin] getNet]
+    if {[dict exists $rerouted [$net getName]]} {
+        utl::error FLW 25 "No access point on $cell/$pin, whose net [$net getName] was already routed again."
+    }
+    puts "ECO: no access point on $cell/$pin, so [$net getName] is routed again."
+    unroute $net
+    restore_guides $net
+    dict set rerouted [$net getName] 1
+    incr attempt
+}
 if {![design_is_routed]} {
     utl::error FLW 22 "Some nets are left unrouted after the repair."
 }

@@ -46,7 +46,7 @@ set_max_transition 320 [current_design]
 # repair on the global routes
 # The routes come out slower than the placement estimate, so slew, setup and
 # hold are repaired again at both corners with the margins of the tree stage.
-repair_design
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_design.drc
@@ -56,7 +56,20 @@ repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_timing.drc
+
+# repair slew once more
+# The first routed tile still had 68 nets over the limit after the repairs
+# above, most of them 12-load and 64-load nets of the crossbar, at up to
+# 499 ps on these routes and 641 ps extracted. Extraction read 1.02 to 1.29
+# times the slew of the global-route estimate there, so the estimate is held
+# 25% under the limit.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_slew.drc
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators
 
 # timing on the repaired global routes
 estimate_parasitics -global_routing
