@@ -150,6 +150,26 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0
      - 834.030 x 155.250 um, 75%
+   * - `010_tile_south_strip <010_tile_south_strip.rst>`__
+     - 7a9b4c5
+     - tile
+     - GDS (routed, no repair), whole sign-off
+     - +8.1 (extracted)
+     - 0
+     - +2.0 FF, +17.9 SS
+     - 0
+     - 0 after 8 iterations (47 min)
+     - 6,197 um2 of cells, 57%
+   * - `011_clean_signoff <011_clean_signoff.rst>`__, make signoff from a clean checkout
+     - a02967b, then 7a9b4c5
+     - tile
+     - routed repair, stopped (GRT-0232)
+     - +11.1 (global route)
+     - 0
+     - +6.0 (global route)
+     - 0
+     - same as 010
+     - -
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe

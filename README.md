@@ -20,42 +20,50 @@ and the south-edge receivers. The placed tile and stripe are in
 
 ## Status
 
-The design is not signed off. Both levels have gone through scan, clock
-trees and routing to GDS once, and the sign-off command has run whole on
-each. The tile's detailed routing was stopped after iteration 4 with 3,210
-markers, so its layout is not yet clean (opens and shorts, slew and a few
-ps of setup and hold). The stripe routed clean but misses hold by 9.5 ps at
-FF and was built on views of an earlier clock-tree database of the tile.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause. RTL freeze is declared below.
+The design is not signed off. The tile now routes clean: with each unit
+held to one rectangle in global placement, detailed routing ends with 0
+markers, and the tile's sign-off run passes every check but slew (run
+[010](runs/010_tile_south_strip.rst), database of commit 7a9b4c5 finished
+without the routed repair). The routing stage of commit a8b68ad repairs
+slew with a margin to close that item; its figures are in the table when
+they come from a whole run. The stripe has not been rebuilt on the new tile
+yet, so its figures are those of the first pass (runs
+[008](runs/008_stripe_route.rst) and [009](runs/009_first_signoff.rst),
+commit 4ca3401, on views of an older tile). `make signoff` has run from a
+clean checkout once and stopped in the tile's routed repair (run
+[011](runs/011_clean_signoff.rst)). Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. RTL freeze is
+declared below.
 
-Figures come from commit 5ef208b and the runs recorded in
-[runs/](runs/index.rst): the tile from [007](runs/007_tile_routing.rst), the
-stripe from [008](runs/008_stripe_route.rst), the sign-off runs of
-[009](runs/009_first_signoff.rst).
+Tile figures come from the sign-off run of run
+[010](runs/010_tile_south_strip.rst) (commit 7a9b4c5, routed stage
+finished without repair), stripe figures from runs 008 and 009 (commit
+4ca3401).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile -22.5 ps (17 endpoints), stripe +80.8 ps (extracted) | [009](runs/009_first_signoff.rst) |
-| link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks) | [009](runs/009_first_signoff.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile -3.4 ps FF, -14.0 ps SS (on `scan_in[6]`, a net without parasitics); stripe -9.5 ps FF | [009](runs/009_first_signoff.rst) |
-| flat timing across the hierarchy | no negative slack | setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF (tile 7's pixel port registers) | [009](runs/009_first_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | setup met at both levels; `make own-scan` passes every chain | [009](runs/009_first_signoff.rst) |
-| no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [009](runs/009_first_signoff.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +8.1 ps; stripe +80.8 ps (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks, first pass) | [009](runs/009_first_signoff.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.0 ps FF, +17.9 ps SS; stripe -9.5 ps FF (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| flat timing across the hierarchy | no negative slack | first pass only: setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF | [009](runs/009_first_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.0 ps; `make own-scan` passed every chain on the first pass | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [011](runs/011_clean_signoff.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 41,798 placed cells, 6,191 um2, at LANES = 12 | [009](runs/009_first_signoff.rst) |
-| tile utilisation | 52% starting | 51.9% floorplan, 56.5% routed | own outline check, [009](runs/009_first_signoff.rst) |
+| tile instances | about 26,000 | 42,012 signal nets, 6,197 um2 of cells, at LANES = 12 | [010](runs/010_tile_south_strip.rst) |
+| tile utilisation | 52% starting | 51.9% floorplan, 57% routed | own outline check, [010](runs/010_tile_south_strip.rst) |
 | tile width | 88 to 90 um | 89.424 um | own outline check |
 | channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
 | stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
 | SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
-| routing | clean | tile 3,210 markers, 125 DRC deck markers; stripe 0 markers | [009](runs/009_first_signoff.rst) |
-| port skew | 5% of the period or 30 ps | tile 19.2 ps | [009](runs/009_first_signoff.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | stripe 0.93% (VDD) and 1.10% (VSS) at 1.0x peak against its 1.8%; tile not measured | [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
-| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [mutants](runs/004_stripe_mutants.rst) |
+| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 markers (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| slew | 320 ps | tile 1,050 pins over at SS, worst 641.5 ps (crossbar selects) | [010](runs/010_tile_south_strip.rst) |
+| port skew | 5% of the period or 30 ps | tile 20.0 ps | [010](runs/010_tile_south_strip.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.48% (VDD) and 0.45% (VSS) at 1.0x against its 0.6%; stripe 0.93% and 1.10% at 1.0x against its 1.8% (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
+| tile power | - | 18.7 mW at TT on `test=workload` | [010](runs/010_tile_south_strip.rst) |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.4%, stripe 98.4% and 98.0% | [mutants](runs/004_stripe_mutants.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size. The
@@ -100,11 +108,16 @@ on both levels, and beside them the tile and stripe flows through placement,
 the floorplan checks of both levels, and `signoff run --early` on each placed
 database. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels to GDS (`make tile-final`, then
-`make stripe-final stripe-gds` on the routed tile's views), runs
-`signoff run` on the tile and then the stripe, and then the project's own
-checks: `make own-scan` (scan shift simulation of every chain),
+`make signoff` rebuilds both levels to GDS and runs the sign-off command on
+each. The tile goes through synthesis, floorplan, placement, clock tree,
+routing, a routed repair that acts only when the extracted routes miss a
+limit, finishing and GDS (`make tile-final`). Its sign-off run then goes on
+beside the stripe's build on the routed tile's views (`make stripe-final
+stripe-gds`), and the stripe's sign-off run follows. The project's own
+checks come last: `make own-scan` (scan shift simulation of every chain),
 `make own-xcheck` (four-state simulation after reset) and `make own-reports`
 (SLVT share, tile outline, channels, IR at 1.25 times peak load with both
-levels added, IR maps and flat timing across the hierarchy). It takes
-hours. Each stage reruns only when the content of its inputs changes.
+levels added, IR maps and flat timing across the hierarchy). `make handoff`
+then collects the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+and the IR maps in `build/handoff`. The whole run takes about four and a
+half hours. Each stage reruns only when the content of its inputs changes.
