@@ -142,3 +142,53 @@ The setup path (+8.1 ps at SS) runs from the ranker's ``selected`` register
 to ``next_pixel``. The hold path at FF (+2.0 ps) is a scan path inside the
 configuration registers, so flat timing, which reads hold inside a block a
 few ps worse, may show it failing.
+
+Routing with the slew margin
+----------------------------
+
+The routing stage of commit a8b68ad ran from this run's clock-tree database
+on 12 threads, in a folder of its own, and its database then took the place
+of ``5_route.odb`` in the build, where ``make tile-final`` went on from it.
+The routed repair found nothing to repair and kept the routes:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 318 slew violations.
+   [INFO RSZ-0038] Inserted 243 buffers in 128 nets.
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 4 nets.
+   ECO: no miss on the extracted routes, so the routes stay as they are.
+
+=============================== ===================== =====================
+Figure                          routed above          with the slew margin
+=============================== ===================== =====================
+setup, global routes, after     +11.1 ps              +10.6 ps
+hold, global routes, after      +6.0 ps               +5.8 ps
+router markers by iteration     21,128 ... 0 (8)      21,270, 4,586, 3,728,
+                                                      221, 14, 4, 2, 1, 1, 0
+detailed routing time           47 min                32 min
+setup WNS, extracted (SS)       +8.1 ps               +5.7 ps
+hold WNS, extracted (SS / FF)   +9.4 / +2.0 ps        +9.0 / +2.6 ps
+worst slew, extracted (SS)      641.5 ps              283.5 ps
+cells (without taps and fill)   -                     42,182
+cell area                       6,245 um2, 57%        6,272 um2, 57%
+=============================== ===================== =====================
+
+The whole sign-off run of that database (``signoff run signoff/tile.toml
+--record``, 11 minutes at ten cores) passed every check, and its figures
+are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical: slew/func/SS 0 pins over; worst u_crossbar/_17026_/B 0.2835 ns (at most 0.32)
+   PASS  slack: setup/func/SS 0.005749 ns, hold/func/SS 0.013775 ns, hold/func/FF 0.002567 ns
+   PASS  ir: drop/VDD 0.42171 % (at most 0.6), drop/VSS 0.42257 % (at most 0.6)
+   PASS  clocks: port_skew/func/SS/core_clk 0.02111 ns (at most 0.05)
+   PASS  power: 18.78 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Not yet run on this tile: the stripe's rebuild on its views, flat timing
+across the hierarchy, the scan shift simulation of the final netlist, the
+IR sum of both levels and the tile's IR map. The hold slack at FF is 2.6 ps,
+on a path from the crossbar into lane 11, and flat timing has read hold
+inside a block a few ps worse than the block alone.

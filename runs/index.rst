@@ -160,6 +160,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0 after 8 iterations (47 min)
      - 6,197 um2 of cells, 57%
+   * - `010_tile_south_strip <010_tile_south_strip.rst>`__, slew margin on global routes
+     - a8b68ad
+     - tile
+     - GDS, SIGNOFF PASS
+     - +5.7 (extracted)
+     - 0
+     - +2.6 FF, +13.8 SS
+     - 0
+     - 0 after 10 iterations (32 min)
+     - 6,224 um2 of cells, 57%
    * - `011_clean_signoff <011_clean_signoff.rst>`__, make signoff from a clean checkout
      - a02967b, then 7a9b4c5
      - tile

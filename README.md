@@ -12,7 +12,7 @@ downstream link.
 
 ![routed tile](runs/tile_routed.png)
 
-The routed tile (89.4 x 128.8 um), north at the top, signal and clock wires
+The routed tile of run 010 (89.4 x 128.8 um), north at the top, signal and clock wires
 only: pixel port and counters with the ranker, the crossbar band, the lanes
 and the south-edge receivers. The placed tile and stripe are in
 [runs/tile_placed.png](runs/tile_placed.png) and
@@ -20,51 +20,55 @@ and the south-edge receivers. The placed tile and stripe are in
 
 ## Status
 
-The design is not signed off. The tile now routes clean: with each unit
-held to one rectangle in global placement, detailed routing ends with 0
-markers, and the tile's sign-off run passes every check but slew (run
-[010](runs/010_tile_south_strip.rst), database of commit 7a9b4c5 finished
-without the routed repair). The routing stage of commit a8b68ad repairs
-slew with a margin to close that item; its figures are in the table when
-they come from a whole run. The stripe has not been rebuilt on the new tile
-yet, so its figures are those of the first pass (runs
+The tile is signed off: its whole sign-off run ends `SIGNOFF PASS tile`
+(run [010](runs/010_tile_south_strip.rst), flow of commit a8b68ad). With
+each unit held to one rectangle in global placement, detailed routing ends
+with 0 markers, and the routing stage repairs slew with a margin so that
+the routed repair finds nothing to do. That routing stage ran in a folder
+of its own from the build's clock-tree database, and `make tile-final`
+went on from its database, so the tile has not yet come whole from one
+`make` run.
+
+The stripe is not signed off. It has not been rebuilt on the new tile, so
+its figures are those of the first pass (runs
 [008](runs/008_stripe_route.rst) and [009](runs/009_first_signoff.rst),
-commit 4ca3401, on views of an older tile). `make signoff` has run from a
-clean checkout once and stopped in the tile's routed repair (run
-[011](runs/011_clean_signoff.rst)). Every miss stands in
+commit 4ca3401, on views of an older tile), and its flow changes of commit
+a02967b (column padding, scan port buffers, hold margin, routed repair)
+have run only up to global routing. `make signoff` has run from a clean
+checkout once and stopped in the tile's routed repair, which commit a8b68ad
+changed (run [011](runs/011_clean_signoff.rst)). Every miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze is
 declared below.
 
 Tile figures come from the sign-off run of run
-[010](runs/010_tile_south_strip.rst) (commit 7a9b4c5, routed stage
-finished without repair), stripe figures from runs 008 and 009 (commit
-4ca3401).
+[010](runs/010_tile_south_strip.rst), stripe figures from runs 008 and 009
+(commit 4ca3401).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +8.1 ps; stripe +80.8 ps (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +80.8 ps (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks, first pass) | [009](runs/009_first_signoff.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +2.0 ps FF, +17.9 ps SS; stripe -9.5 ps FF (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe -9.5 ps FF (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
 | flat timing across the hierarchy | no negative slack | first pass only: setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF | [009](runs/009_first_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.0 ps; `make own-scan` passed every chain on the first pass | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps; `make own-scan` passed every chain on the first pass | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [011](runs/011_clean_signoff.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 42,012 signal nets, 6,197 um2 of cells, at LANES = 12 | [010](runs/010_tile_south_strip.rst) |
+| tile instances | about 26,000 | 42,182 cells, 1,644 taps, 6,224 um2 of cells, at LANES = 12 | [010](runs/010_tile_south_strip.rst) |
 | tile utilisation | 52% starting | 51.9% floorplan, 57% routed | own outline check, [010](runs/010_tile_south_strip.rst) |
 | tile width | 88 to 90 um | 89.424 um | own outline check |
 | channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
 | stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
 | SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
 | routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 markers (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
-| slew | 320 ps | tile 1,050 pins over at SS, worst 641.5 ps (crossbar selects) | [010](runs/010_tile_south_strip.rst) |
-| port skew | 5% of the period or 30 ps | tile 20.0 ps | [010](runs/010_tile_south_strip.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.48% (VDD) and 0.45% (VSS) at 1.0x against its 0.6%; stripe 0.93% and 1.10% at 1.0x against its 1.8% (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
-| tile power | - | 18.7 mW at TT on `test=workload` | [010](runs/010_tile_south_strip.rst) |
+| slew | 320 ps | tile worst 283.5 ps at SS | [010](runs/010_tile_south_strip.rst) |
+| port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 0.93% and 1.10% at 1.0x against its 1.8% (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
+| tile power | - | 18.8 mW at TT on `test=workload` | [010](runs/010_tile_south_strip.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst) |
-| coverage | 90% of lines and branches | tile 100% and 98.4%, stripe 98.4% and 98.0% | [mutants](runs/004_stripe_mutants.rst) |
+| coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size. The
 tile is about 60% over the 26,000-instance estimate.
