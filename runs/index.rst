@@ -180,6 +180,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - same as 010
      - -
+   * - `012_stripe_tree_new_tile <012_stripe_tree_new_tile.rst>`__
+     - 9d26f58
+     - stripe
+     - clock tree and repair
+     - +114.0 core (estimate)
+     - 0
+     - +5.0 FF, +5.1 SS
+     - -
+     - -
+     - 834.030 x 155.250 um
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe

@@ -34,7 +34,8 @@ its figures are those of the first pass (runs
 [008](runs/008_stripe_route.rst) and [009](runs/009_first_signoff.rst),
 commit 4ca3401, on views of an older tile), and its flow changes of commit
 a02967b (column padding, scan port buffers, hold margin, routed repair)
-have run only up to global routing. `make signoff` has run from a clean
+have run only up to global routing, and on the new tile's views up to the
+clock tree (run [012](runs/012_stripe_tree_new_tile.rst)). `make signoff` has run from a clean
 checkout once and stopped in the tile's routed repair, which commit a8b68ad
 changed (run [011](runs/011_clean_signoff.rst)). Every miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze is
