@@ -26,12 +26,14 @@ step() {
 # tile to GDS
 step tile-build make tile-final tile-pictures
 
-# the tile's sign-off runs beside the stripe's build on the tile's views
-step tile-signoff signoff run signoff/tile.toml &
+# Run the tile's sign-off beside the stripe's build on the tile's views.
+# The stripe routes on 12 threads, so the tile's checks get 4 of the
+# machine's 15 cores.
+step tile-signoff signoff run -j 4 signoff/tile.toml &
 tile_signoff=$!
 step stripe-build make stripe-final stripe-gds
 wait "$tile_signoff"
-step stripe-signoff signoff run signoff/stripe.toml
+step stripe-signoff signoff run -j 14 signoff/stripe.toml
 
 # the project's own checks and the hand-off views
 step own-scan make own-scan
