@@ -31,7 +31,7 @@ step tile-build make tile-final tile-pictures
 # machine's 15 cores.
 step tile-signoff signoff run -j 4 signoff/tile.toml &
 tile_signoff=$!
-step stripe-build make stripe-final stripe-gds
+step stripe-build make stripe-final stripe-gds stripe-pictures
 wait "$tile_signoff"
 step stripe-signoff signoff run -j 14 signoff/stripe.toml
 

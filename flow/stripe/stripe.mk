@@ -221,3 +221,19 @@ $(STRIPE_BUILD)/6_final.gds: $(STRIPE_STAMPS)/gds.sha
 
 stripe-clean:
 	rm -rf $(STRIPE_BUILD)
+
+# Pictures of the routed stripe and of its global routing congestion
+.PHONY: stripe-pictures
+stripe-pictures: $(STRIPE_BUILD)/stripe_routed.png $(STRIPE_BUILD)/stripe_congestion.png
+
+$(STRIPE_BUILD)/stripe_routed.png: $(STRIPE_BUILD)/6_final.odb $(STRIPE_FLOW)/routed_picture.tcl $(STRIPE_FLOW)/routed_view.tcl
+	@mkdir -p $(STRIPE_LOGS)
+	env QT_QPA_PLATFORM=offscreen STRIPE_BUILD=$(STRIPE_BUILD) STRIPE_FLOW=$(STRIPE_FLOW) \
+	  openroad -no_init -no_splash -exit $(STRIPE_FLOW)/routed_picture.tcl > $(STRIPE_LOGS)/routed_picture.log 2>&1 \
+	  || { tail -20 $(STRIPE_LOGS)/routed_picture.log; exit 1; }
+
+$(STRIPE_BUILD)/stripe_congestion.png: $(STRIPE_BUILD)/4_cts.odb $(STRIPE_FLOW)/congestion_picture.tcl $(STRIPE_FLOW)/congestion_view.tcl
+	@mkdir -p $(STRIPE_LOGS)
+	env QT_QPA_PLATFORM=offscreen STRIPE_BUILD=$(STRIPE_BUILD) STRIPE_FLOW=$(STRIPE_FLOW) \
+	  openroad -no_init -no_splash -exit -threads $(STRIPE_CORES) $(STRIPE_FLOW)/congestion_picture.tcl \
+	  > $(STRIPE_LOGS)/congestion_picture.log 2>&1 || { tail -20 $(STRIPE_LOGS)/congestion_picture.log; exit 1; }

@@ -219,10 +219,14 @@ $(TILE_BUILD)/landing_sources.toml: $(TILE_BUILD)/2_4_pdn.odb build/stripe/2_4_p
 	env TILE_SOURCES_ODB=$(TILE_BUILD)/2_4_pdn.odb STRIPE_SOURCES_ODB=build/stripe/2_4_pdn.odb TILE_SOURCES_TOML=$@ \
 	  openroad -no_init -no_splash -exit $(TILE_FLOW)/landing_sources.tcl
 
-# Picture of the routed tile
+# Pictures of the routed tile and of its global routing congestion
 .PHONY: tile-pictures
-tile-pictures: $(TILE_BUILD)/tile_routed.png
+tile-pictures: $(TILE_BUILD)/tile_routed.png $(TILE_BUILD)/tile_congestion.png
 
 $(TILE_BUILD)/tile_routed.png: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/routed_picture.tcl $(TILE_FLOW)/routed_view.tcl
 	$(TILE_ENV) openroad -no_init -no_splash -exit $(TILE_FLOW)/routed_picture.tcl > $(TILE_LOGS)/routed_picture.log 2>&1 \
 	  || { tail -20 $(TILE_LOGS)/routed_picture.log; exit 1; }
+
+$(TILE_BUILD)/tile_congestion.png: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/congestion_picture.tcl $(TILE_FLOW)/congestion_view.tcl
+	$(TILE_ENV) openroad -no_init -no_splash -exit -threads $(TILE_CORES) $(TILE_FLOW)/congestion_picture.tcl \
+	  > $(TILE_LOGS)/congestion_picture.log 2>&1 || { tail -20 $(TILE_LOGS)/congestion_picture.log; exit 1; }
