@@ -26,8 +26,12 @@ report_tns -min
 # The routes come out longer than the placement estimate, so slew, setup
 # and hold are repaired again at both corners. Hold gets 20 ps of margin,
 # because the first routed stripe lost 14.5 ps of hold at FF from these
-# routes to its extracted parasitics, and setup has 80 ps to spare.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+# routes to its extracted parasitics, and setup has 80 ps to spare. Slew
+# gets 25% of margin, and is repaired again after the hold buffers,
+# because with 10% two fan-out register inputs read 327 ps on the
+# extracted routes against the limit of 320 ps at every corner.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
 global_route -start_incremental
 adopt_fenced
 lower_into_spine
@@ -36,6 +40,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 20
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
 global_route -start_incremental
 adopt_fenced
 lower_into_spine

@@ -25,6 +25,13 @@ set bump_origin 25.0
 set top_width 1.6
 set top_pitch 4.0
 
+# Repeat the groups midway between bump rows and columns as well. With
+# groups at the bump pitch alone, the tiles' 150 mW left 14.5 mV (2.07%)
+# on VSS in the stripe, most of it in the M8 and M9 spread to the bumps
+# (0.4 ohm per square) and in the M7 runs of up to 25 um to the next M8
+# group. Halving the group pitch halves the first and quarters the second.
+set group_pitch [expr {$bump_pitch / 2.0}]
+
 # Standard cell rails in the spine, the pixel band and the spine head
 define_pdn_grid -name stripe -voltage_domains CORE
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -39,12 +46,12 @@ add_pdn_stripe -grid stripe -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset [expr {$m7_pitch / 4.0}] \
   -extend_to_boundary
 
-# M8 and M9 under the bumps
+# M8 and M9 under the bumps and between them
 # pdngen counts an offset from the core edge to the strap's centre.
 foreach {layer origin} [list M8 $core_y M9 $core_x] {
   foreach side {-6.0 2.0} {
     set offset [expr {$bump_origin + $side - $origin}]
-    add_pdn_stripe -grid stripe -layer $layer -width $top_width -pitch $bump_pitch \
+    add_pdn_stripe -grid stripe -layer $layer -width $top_width -pitch $group_pitch \
       -spacing [expr {$top_pitch - $top_width}] -offset $offset -starts_with POWER \
       -extend_to_boundary
   }
