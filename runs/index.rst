@@ -190,6 +190,26 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - 834.030 x 155.250 um
+   * - `013_clean_signoff_tile_pass <013_clean_signoff_tile_pass.rst>`__, make signoff from a clean checkout
+     - 783fd4a
+     - tile
+     - GDS, SIGNOFF PASS; stripe stopped in detailed routing (machine shut down)
+     - +5.7 (extracted)
+     - 0
+     - +2.6 FF
+     - 0
+     - 0
+     - 6,224 um2 of cells, 57%
+   * - `014_stripe_on_signed_off_tile <014_stripe_on_signed_off_tile.rst>`__
+     - 783fd4a
+     - stripe
+     - GDS, sign-off run cut off before drc, mutants, gatesim, rtl
+     - +65.4 core (extracted)
+     - 0
+     - +5.3 FF, +23.6 SS
+     - 0
+     - 0
+     - 834.030 x 155.250 um
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe
