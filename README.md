@@ -20,39 +20,37 @@ and the south-edge receivers. The placed tile and stripe are in
 
 ## Status
 
-The tile is signed off: its whole sign-off run ends `SIGNOFF PASS tile`
-(run [010](runs/010_tile_south_strip.rst), flow of commit a8b68ad). With
-each unit held to one rectangle in global placement, detailed routing ends
-with 0 markers, and the routing stage repairs slew with a margin so that
-the routed repair finds nothing to do. That routing stage ran in a folder
-of its own from the build's clock-tree database, and `make tile-final`
-went on from its database, so the tile has not yet come whole from one
-`make` run.
+The tile is signed off. `make signoff` from a clean checkout has built it
+to GDS and ended `SIGNOFF PASS tile: 28 passed` twice, at commit 783fd4a
+(run [013](runs/013_clean_signoff_tile_pass.rst)) and at commit a1c6977
+(run [015](runs/015_clean_signoff_new_grid.rst)), with the figures of run
+[010](runs/010_tile_south_strip.rst).
 
-The stripe is not signed off. It has not been rebuilt on the new tile, so
-its figures are those of the first pass (runs
-[008](runs/008_stripe_route.rst) and [009](runs/009_first_signoff.rst),
-commit 4ca3401, on views of an older tile), and its flow changes of commit
-a02967b (column padding, scan port buffers, hold margin, routed repair)
-have run only up to global routing, and on the new tile's views up to the
-clock tree (run [012](runs/012_stripe_tree_new_tile.rst)). `make signoff` has run from a clean
-checkout once and stopped in the tile's routed repair, which commit a8b68ad
-changed (run [011](runs/011_clean_signoff.rst)). Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. RTL freeze is
-declared below.
+The stripe is not signed off. On the signed-off tile it routes with 0
+markers and meets setup and hold in both modes at SS and FF on extracted
+parasitics (run [014](runs/014_stripe_on_signed_off_tile.rst), commit
+783fd4a). That run's sign-off missed static IR drop (1.94% on VDD and
+2.07% on VSS against the stripe's 1.8%) and slew on two pins (327 ps
+against 320 ps), and it was cut off before its DRC, mutant, gate-level and
+RTL groups ended. Commit 7b08c56 doubles the stripe's M8 and M9 strap
+groups and repairs slew with a wider margin. Its whole sign-off run, the
+flat timing across the hierarchy and the IR summed over both levels had
+not yet finished when these figures were written (run
+[015](runs/015_clean_signoff_new_grid.rst)). Every known miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. RTL freeze
+is declared below.
 
-Tile figures come from the sign-off run of run
-[010](runs/010_tile_south_strip.rst), stripe figures from runs 008 and 009
-(commit 4ca3401).
+Tile figures come from run 015 (commit a1c6977), stripe figures from run
+014 (commit 783fd4a) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +80.8 ps (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
-| link_clk at SS | 1.6 ns | met (stripe setup worst +80.8 ps over both clocks, first pass) | [009](runs/009_first_signoff.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe -9.5 ps FF (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.4 ps (extracted) | [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup worst +65.4 ps over both clocks) | [014](runs/014_stripe_on_signed_off_tile.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.3 ps FF, +23.6 ps SS (extracted) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
 | flat timing across the hierarchy | no negative slack | first pass only: setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF | [009](runs/009_first_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps; `make own-scan` passed every chain on the first pass | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
-| no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [011](runs/011_clean_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe hold +5.3 ps at FF, `make own-scan` 9 of 9 chains on the first pass | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst), [009](runs/009_first_signoff.rst) |
+| no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [015](runs/015_clean_signoff_new_grid.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
@@ -63,11 +61,11 @@ Tile figures come from the sign-off run of run
 | channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
 | stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
 | SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
-| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 markers (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst) |
-| slew | 320 ps | tile worst 283.5 ps at SS | [010](runs/010_tile_south_strip.rst) |
+| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 router markers, 0 LVS shorts | [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
+| slew | 320 ps | tile worst 283.5 ps at SS; stripe 327.1 ps and 325.3 ps on two pins, before commit 7b08c56 | [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
 | port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 0.93% and 1.10% at 1.0x against its 1.8% (first pass) | [010](runs/010_tile_south_strip.rst), [009](runs/009_first_signoff.rst), [map](runs/ir_stripe_VDD.png) |
-| tile power | - | 18.8 mW at TT on `test=workload` | [010](runs/010_tile_south_strip.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.94% and 2.07% at 1.0x against its 1.8%, before commit 7b08c56 | [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst), [first-pass map](runs/ir_stripe_VDD.png) |
+| tile power | - | 18.8 mW at TT on `test=workload` | [015](runs/015_clean_signoff_new_grid.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
 
