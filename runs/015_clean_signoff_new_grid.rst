@@ -70,3 +70,81 @@ the stripe's routing, from the same clone and build:
    xcheck tile: 3 of 3 outputs pass, 63 s: XCHECK PASS
    xcheck stripe: 5 of 5 outputs pass, 494 s: XCHECK PASS
    scan tile: 8 of 8 chains pass, flip-flops or block chains off the chains: 0, chain report agrees, 106 s: SCAN PASS
+
+Detailed routing went from 9,178 markers after the first iteration to 0,
+in 51 minutes on 12 threads. The last ten markers, all M3 spacing or
+shorts against the spine's supply rails, took the stubborn-tile
+iterations. The routed repair found nothing to repair:
+
+.. code-block:: text
+
+   stripe: routed, setup at SS: WNS     65.1 ps  TNS        0.0 ps
+   stripe: routed, setup at FF: WNS    326.9 ps  TNS        0.0 ps
+   stripe: routed, hold at SS: WNS     22.3 ps  TNS        0.0 ps
+   stripe: routed, hold at FF: WNS      5.4 ps  TNS        0.0 ps
+   stripe: no setup or hold miss on the extracted routes, so the routes stay as they are
+   signoff: stripe-build passed in 11629 s
+
+The routed stripe is in `stripe_routed.png <stripe_routed.png>`__ and its
+global routing congestion in `stripe_congestion.png <stripe_congestion.png>`__.
+The map reads full over the tiles, because the tile abstracts block M1 to
+M5 there. The spine's rows are the hottest part of the stripe's own area,
+and no row reads full.
+
+Stripe sign-off
+---------------
+
+The stripe's sign-off run on 14 threads passed every group that had ended
+when this record was written, among them both groups that run 014 failed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  bench        15 of 15 items passed, 287 s
+   PASS  gatesim      22 of 22 items passed, 442 s
+   PASS  power        4 of 4 items passed, 603 s
+   PASS  electrical   13 of 13 items passed, 648 s
+   PASS  slack        30 of 30 items passed, 651 s
+   PASS  rtl          7 of 7 items passed, 1173 s
+   PASS  routing      6 of 6 items passed, 1257 s
+   PASS  ir           2 of 2 items passed, 1300 s
+   PASS  mutants      2 of 2 items passed, 1334 s
+
+The denser upper grid took the static drop from 1.94% to 1.45% on VDD
+(10.1 mV) and from 2.07% to 1.66% on VSS (11.6 mV), inside the stripe's
+1.8%. Mutants: 28 of 30 caught overall and 16 of 20 in control logic, as
+before.
+
+========================= =========== ===========
+Figure                    run 014     this run
+========================= =========== ===========
+IR drop VDD, 1.0x         1.94%       1.45%
+IR drop VSS, 1.0x         2.07%       1.66%
+worst slew                327.1 ps    under 320 ps
+setup WNS SS, extracted   +65.4 ps    +65.1 ps
+hold WNS FF, extracted    +5.3 ps     +5.4 ps
+========================= =========== ===========
+
+Flat timing
+-----------
+
+``make own-flat-timing`` read the stripe's and the tile's netlists and
+extracted parasitics from the two sign-off runs, beside the stripe's run:
+
+.. code-block:: text
+
+   flat: func SS: 4576 unannotated drivers among 363566 cells (264 s)
+   flat: func SS: setup WNS 5.7 ps, TNS 0.0 ps; hold WNS -34.8 ps, TNS -31399.9 ps (674 s)
+   flat: func FF: setup WNS 308.6 ps, TNS 0.0 ps; hold WNS -21.3 ps, TNS -16098.0 ps (697 s)
+
+Setup is met, and its worst path is the tile's own. Hold misses at both
+corners, on many endpoints, although the stripe meets hold on the tile's
+Liberty views at both corners. So the clock arrival at the tile registers
+in the flat design differs from the view's mean insertion, against which
+the stripe balances its tile pins. The worst hold paths at SS run from the
+pixel inputs to the pixel port registers of tile 2 (-34.8 ps at
+``g_tile[2].u_tile/u_pixel_port/hit[5]``, required 956.1 ps), the same kind
+of path that failed in the first pass. Those registers sit under the tile's
+north edge, farthest from its clock pin. The paths and the unannotated
+drivers were not analysed further in this session, and the shift mode had
+not finished when this record was written.

@@ -14,8 +14,11 @@ downstream link.
 
 The routed tile of run 010 (89.4 x 128.8 um), north at the top, signal and clock wires
 only: pixel port and counters with the ranker, the crossbar band, the lanes
-and the south-edge receivers. The placed tile and stripe are in
-[runs/tile_placed.png](runs/tile_placed.png) and
+and the south-edge receivers. The routed stripe is in [runs/stripe_routed.png](runs/stripe_routed.png), the
+global routing congestion of both levels in
+[runs/tile_congestion.png](runs/tile_congestion.png) and
+[runs/stripe_congestion.png](runs/stripe_congestion.png), and the placed
+levels in [runs/tile_placed.png](runs/tile_placed.png) and
 [runs/stripe_placed.png](runs/stripe_placed.png).
 
 ## Status
@@ -26,47 +29,46 @@ to GDS and ended `SIGNOFF PASS tile: 28 passed` twice, at commit 783fd4a
 (run [015](runs/015_clean_signoff_new_grid.rst)), with the figures of run
 [010](runs/010_tile_south_strip.rst).
 
-The stripe is not signed off. On the signed-off tile it routes with 0
-markers and meets setup and hold in both modes at SS and FF on extracted
-parasitics (run [014](runs/014_stripe_on_signed_off_tile.rst), commit
-783fd4a). That run's sign-off missed static IR drop (1.94% on VDD and
-2.07% on VSS against the stripe's 1.8%) and slew on two pins (327 ps
-against 320 ps), and it was cut off before its DRC, mutant, gate-level and
-RTL groups ended. Commit 7b08c56 doubles the stripe's M8 and M9 strap
-groups and repairs slew with a wider margin. Its whole sign-off run, the
-flat timing across the hierarchy and the IR summed over both levels had
-not yet finished when these figures were written (run
-[015](runs/015_clean_signoff_new_grid.rst)). Every known miss stands in
+The stripe is not signed off. In run 015 (commit a1c6977) it was built on
+the signed-off tile from the same clean checkout, routed with 0 markers,
+and its whole sign-off run passed every group that had ended when these
+figures were written, among them slack in both modes at SS and FF,
+electrical, IR (1.45% on VDD, 1.66% on VSS against the stripe's 1.8%),
+routing, equivalence, gate-level simulation and mutants. Its DRC and LVS
+groups were still running, and the LVS n-well item is expected to fail as
+a fault of the check (see [signoff/pending](signoff/pending)). Flat timing
+across the hierarchy misses hold in mode `func` (-34.8 ps at SS, -21.3 ps
+at FF, on pixel inputs into tile 2's pixel port registers) while setup is
+met; this is the main open item. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze
 is declared below.
 
-Tile figures come from run 015 (commit a1c6977), stripe figures from run
-014 (commit 783fd4a) unless the row says otherwise.
+Figures come from run 015 (commit a1c6977) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.4 ps (extracted) | [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
-| link_clk at SS | 1.6 ns | met (stripe setup worst +65.4 ps over both clocks) | [014](runs/014_stripe_on_signed_off_tile.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.3 ps FF, +23.6 ps SS (extracted) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
-| flat timing across the hierarchy | no negative slack | first pass only: setup -22.5 ps, hold -13.7 ps SS and -9.5 ps FF | [009](runs/009_first_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe hold +5.3 ps at FF, `make own-scan` 9 of 9 chains on the first pass | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst), [009](runs/009_first_signoff.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed) | [015](runs/015_clean_signoff_new_grid.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup worst +65.1 ps over both clocks) | [015](runs/015_clean_signoff_new_grid.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst) |
+| flat timing across the hierarchy | no negative slack | mode func: setup +5.7 ps SS, +308.6 ps FF; hold -34.8 ps SS, -21.3 ps FF (open); mode shift not finished | [015](runs/015_clean_signoff_new_grid.rst) |
+| scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe `make own-scan` 9 of 9 chains | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [015](runs/015_clean_signoff_new_grid.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
 | stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload` |
 | output slot fill | at least 98% | 99.83% | stripe bench, `test=workload` |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 42,182 cells, 1,644 taps, 6,224 um2 of cells, at LANES = 12 | [010](runs/010_tile_south_strip.rst) |
+| tile instances | about 26,000 | 42,182 cells, 1,644 taps, 6,224 um2 of cells, at LANES = 12 | [015](runs/015_clean_signoff_new_grid.rst) |
 | tile utilisation | 52% starting | 51.9% floorplan, 57% routed | own outline check, [010](runs/010_tile_south_strip.rst) |
 | tile width | 88 to 90 um | 89.424 um | own outline check |
 | channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
 | stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
-| SLVT share | at most 25% | 0% (only LVT and RVT are loaded) | own SLVT check |
-| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 router markers, 0 LVS shorts | [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
-| slew | 320 ps | tile worst 283.5 ps at SS; stripe 327.1 ps and 325.3 ps on two pins, before commit 7b08c56 | [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
+| SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | own SLVT check, [015](runs/015_clean_signoff_new_grid.rst) |
+| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 router markers, routing group passed | [015](runs/015_clean_signoff_new_grid.rst) |
+| slew | 320 ps | tile worst 283.5 ps at SS; stripe met (electrical group passed; 327.1 ps on two pins before commit 7b08c56) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
 | port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.94% and 2.07% at 1.0x against its 1.8%, before commit 7b08c56 | [010](runs/010_tile_south_strip.rst), [014](runs/014_stripe_on_signed_off_tile.rst), [first-pass map](runs/ir_stripe_VDD.png) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.45% and 1.66% at 1.0x against its 1.8%; the sum at 1.25x not yet run by `make own-ir` | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [first-pass map](runs/ir_stripe_VDD.png) |
 | tile power | - | 18.8 mW at TT on `test=workload` | [015](runs/015_clean_signoff_new_grid.rst) |
-| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst) |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst), [015](runs/015_clean_signoff_new_grid.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size. The
@@ -122,5 +124,6 @@ checks come last: `make own-scan` (scan shift simulation of every chain),
 (SLVT share, tile outline, channels, IR at 1.25 times peak load with both
 levels added, IR maps and flat timing across the hierarchy). `make handoff`
 then collects the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
-and the IR maps in `build/handoff`. The whole run takes about four and a
-half hours. Each stage reruns only when the content of its inputs changes.
+and the IR maps in `build/handoff`. The whole run takes about six hours
+(run 015: tile 48 minutes alone, stripe build 3 hours 14 minutes, stripe
+sign-off about 40 minutes, then the own checks). Each stage reruns only when the content of its inputs changes.
