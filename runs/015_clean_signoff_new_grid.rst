@@ -110,6 +110,30 @@ when this record was written, among them both groups that run 014 failed:
    PASS  ir           2 of 2 items passed, 1300 s
    PASS  mutants      2 of 2 items passed, 1334 s
 
+The LVS group ended open on its n-well item alone, which signoff/pending
+lists as a fault of the check. It was tried again here and counted the
+same 1,880 n-well rows inside the tile GDS:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 1762 s
+           fail wells: 1880 n-wells reach no tap (fill every row): 749.976,86.226 um, ...
+
+The drc, clocks, constrained, sdc, exceptions, levels, goals and record
+groups had not ended after 43 minutes, when this record was written, so
+the run has no verdict here. ``make own-scan``, ``make own-reports`` (IR
+summed over both levels at 1.25 times, IR maps) and ``make handoff`` come
+after it in ``make signoff`` and had not started either. Of the own checks,
+the stripe's scan shift simulation and the SLVT, outline and channel checks
+were run beside it:
+
+.. code-block:: text
+
+   scan stripe: 9 of 9 chains pass, flip-flops or block chains off the chains: 0, chain report agrees, 424 s: SCAN PASS
+   slvt: PASS
+   outline: PASS
+   channels: PASS
+
 The denser upper grid took the static drop from 1.94% to 1.45% on VDD
 (10.1 mV) and from 2.07% to 1.66% on VSS (11.6 mV), inside the stripe's
 1.8%. Mutants: 28 of 30 caught overall and 16 of 20 in control logic, as

@@ -34,9 +34,11 @@ the signed-off tile from the same clean checkout, routed with 0 markers,
 and its whole sign-off run passed every group that had ended when these
 figures were written, among them slack in both modes at SS and FF,
 electrical, IR (1.45% on VDD, 1.66% on VSS against the stripe's 1.8%),
-routing, equivalence, gate-level simulation and mutants. Its DRC and LVS
-groups were still running, and the LVS n-well item is expected to fail as
-a fault of the check (see [signoff/pending](signoff/pending)). Flat timing
+routing, equivalence, gate-level simulation and mutants. Its LVS group ended
+open on the n-well item alone, a fault of the check that stands in
+[signoff/pending](signoff/pending) (tried again here, with the same 1,880
+rows). Its DRC, clocks, constrained, sdc, exceptions, levels and goals
+groups had not ended, so the run has no verdict yet. Flat timing
 across the hierarchy misses hold in mode `func` (-34.8 ps at SS, -21.3 ps
 at FF, on pixel inputs into tile 2's pixel port registers) while setup is
 met; this is the main open item. Every known miss stands in
