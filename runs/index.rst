@@ -210,6 +210,26 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0
      - 834.030 x 155.250 um
+   * - `015_clean_signoff_new_grid <015_clean_signoff_new_grid.rst>`__, make signoff from a clean checkout
+     - a1c6977
+     - tile
+     - GDS, SIGNOFF PASS
+     - +5.7 (extracted)
+     - 0
+     - +2.6 FF
+     - 0
+     - 0
+     - 6,224 um2 of cells, 57%
+   * - `015_clean_signoff_new_grid <015_clean_signoff_new_grid.rst>`__, M8 and M9 groups at 25 um
+     - a1c6977
+     - stripe
+     - GDS, sign-off run not ended (IR, slack, electrical, routing passed; flat hold -34.8 SS)
+     - +65.1 core (extracted)
+     - 0
+     - +5.4 FF, +22.3 SS
+     - 0
+     - 0 after 51 minutes
+     - 834.030 x 155.250 um
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45
      - stripe
