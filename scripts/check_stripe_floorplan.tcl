@@ -26,8 +26,9 @@ proc check {condition text} {
   }
 }
 
-# Trace a tile pin back through its port buffer to the stripe port
-proc port_of {iterm} {
+# Trace a tile pin back through its port buffer, and the delay chain
+# behind it, to the stripe port: at most four single-input cells
+proc port_of {iterm {depth 4}} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return ""
@@ -35,11 +36,14 @@ proc port_of {iterm} {
   if {[llength [$net getBTerms]] == 1} {
     return [[lindex [$net getBTerms] 0] getName]
   }
+  if {$depth == 0} {
+    return ""
+  }
   foreach driver [$net getITerms] {
     if {![$driver isOutputSignal]} continue
-    set input [lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
-    if {$input ne "" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 1} {
-      return [[lindex [[$input getNet] getBTerms] 0] getName]
+    set inputs [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] == 1} {
+      return [port_of [lindex $inputs 0] [expr {$depth - 1}]]
     }
   }
   return ""
@@ -255,20 +259,46 @@ foreach inst $tiles {
 }
 check {$straps_seen > 0 && ![llength $unreached]} "$straps_seen tile M6 straps reached from M7 at most 20 um apart [lrange $unreached 0 3]"
 
-# Pixel band: only the pixel buffers, taps and fill above the tiles
+# Pixel band: only the pixel buffers, their delay chains, taps and fill
+# above the tiles. A band cell is a buffer whose input comes from a pixel
+# port, straight or through at most three other band buffers, and which
+# drives one pin.
 set tile_top [[lindex $tiles 0] getBBox]
+proc single_input {inst} {
+  set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+proc from_pixel_port {inst depth} {
+  set input [single_input $inst]
+  if {$input eq "" || [$input getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [$input getNet]
+  set ports [$net getBTerms]
+  if {[llength $ports]} {
+    return [expr {[llength $ports] == 1 && [string match px_* [[lindex $ports 0] getName]]}]
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set drivers [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+  return [expr {[llength $drivers] == 1 && [from_pixel_port [[lindex $drivers 0] getInst] [expr {$depth - 1}]]}]
+}
 set intruders {}
+set chained 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "tdcr_tile" || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   if {[[$inst getBBox] yMin] < [$tile_top yMax]} continue
-  set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
-  set ports [expr {$input eq "" || [$input getNet] eq "NULL" ? {} : [[$input getNet] getBTerms]}]
-  if {[llength $ports] != 1 || ![string match px_* [[lindex $ports 0] getName]]} {
+  set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set fanout [expr {$output eq "" || [$output getNet] eq "NULL" ? 0 : [llength [[$output getNet] getITerms]] - 1}]
+  if {![from_pixel_port $inst 3] || $fanout != 1} {
     lappend intruders [$inst getName]
+  } elseif {![llength [[[single_input $inst] getNet] getBTerms]]} {
+    incr chained
   }
 }
-check {![llength $intruders]} "the pixel band holds pixel buffers alone ([llength $intruders] others [lrange $intruders 0 4])"
+check {![llength $intruders]} "the pixel band holds pixel buffers and $chained chained delay buffers alone ([llength $intruders] others [lrange $intruders 0 4])"
 
 # Scan chains
 # Each chain is traced back from its scan_out port through buffers, scan

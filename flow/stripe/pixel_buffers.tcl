@@ -61,13 +61,14 @@ foreach inst [$block getInsts] {
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-set index 0
+# Put a cell on a row, centred on x where the row is free, else at the
+# first free site to the right; return 1 if it had to move.
 set moved 0
-foreach target $targets {
-  lassign $target x inst
-  set y [lindex $buffer_rows [expr {$index % [llength $buffer_rows]}]]
+proc place_in_row {inst x y} {
+  global core_x site_width occupied row_at
   set width [[$inst getMaster] getWidth]
   set left [expr {$core_x + round(double($x - $width / 2 - $core_x) / $site_width) * $site_width}]
+  set shifted 0
   set blocked 1
   while {$blocked} {
     set blocked 0
@@ -76,7 +77,7 @@ foreach target $targets {
       if {$left < $high && $left + $width > $low} {
         set left [expr {$core_x + int(ceil(double($high - $core_x) / $site_width)) * $site_width}]
         set blocked 1
-        incr moved
+        set shifted 1
       }
     }
   }
@@ -84,9 +85,67 @@ foreach target $targets {
   $inst setOrient [[dict get $row_at $y] getOrient]
   $inst setLocation $left $y
   $inst setPlacementStatus FIRM
+  return $shifted
+}
+
+set index 0
+foreach target $targets {
+  lassign $target x inst
+  set y [lindex $buffer_rows [expr {$index % [llength $buffer_rows]}]]
+  incr moved [place_in_row $inst $x $y]
   incr index
 }
 puts "stripe: placed $index pixel buffers in the band, $moved of them shifted past a tap"
+
+# Delay the pixel inputs by a chain of buffers
+# A pixel input's budget allows 50 ps of hold against the mean clock
+# arrival, and reaches its pixel port register through this buffer and
+# the tile's own input buffer alone. Flat timing of the stripe and its
+# tiles derates the whole clock path, about 870 ps at SS and 560 at FF,
+# by 5% early at the budget's reference register and late at the
+# capturing one, with no common path between the two. It read the hold
+# of the pixel inputs at -34.8 ps at SS and -21.3 ps at FF on the run
+# that placed a single buffer, and the stripe's own timing cannot see
+# that miss, because the tile's view holds its clock tree, about 275 ps
+# at SS, at nominal delay. Three more buffers, about 12 ps each at FF and
+# 27 at SS, cover the FF miss with some 15 ps to spare. They go on the
+# band's next rows, one chain per pin, each buffer under its pin.
+set chain_stages 3
+set chain_rows [lrange $band_rows [llength $buffer_rows] end]
+if {[llength $chain_rows] < 2 * $chain_stages} {
+  error "stripe: the pixel band has [llength $chain_rows] rows above its port buffers, too few for the delay chains"
+}
+set chain_rows [lrange $chain_rows 0 [expr {2 * $chain_stages + 1}]]
+set index 0
+set chained 0
+foreach target $targets {
+  lassign $target x inst
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "tdcr_tile"} {
+    error "stripe: pixel buffer [$inst getName] does not drive a single tile pin"
+  }
+  set load [lindex $loads 0]
+  set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  for {set stage 1} {$stage <= $chain_stages} {incr stage} {
+    set name px_delay${stage}_${index}_
+    set slot [expr {$index * $chain_stages + $stage - 1}]
+    set y [lindex $chain_rows [expr {$slot % [llength $chain_rows]}]]
+    set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$load getNet] getName] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}net]
+    # insert_buffer appends a number to the name that it is given
+    set buffer [sta::sta_to_db_inst $made]
+    incr moved [place_in_row $buffer $x $y]
+    incr chained
+  }
+  incr index
+}
+puts "stripe: chained $chained delay buffers behind $index pixel buffers on [llength $chain_rows] rows, $moved cells shifted in all"
 
 # Keep the placer's other cells out of the band
 # A soft blockage holds the global placer off, and leaves the buffers
