@@ -172,3 +172,54 @@ of path that failed in the first pass. Those registers sit under the tile's
 north edge, farthest from its clock pin. The paths and the unannotated
 drivers were not analysed further in this session, and the shift mode had
 not finished when this record was written.
+
+The rest of the run
+-------------------
+
+The session that started this run ended before its stripe sign-off did,
+and that stopped it. The next session ran the steps of ``make signoff``
+that had not ended, on the same clone and build, in the same order:
+``signoff run -j 14 signoff/stripe.toml``, then ``make own-scan``,
+``make own-xcheck`` and ``make own-reports``. The stamps of every stage
+matched, so nothing was built again. The sign-off run ended in 73 minutes:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 4136 s
+   PASS  exceptions   3 of 3 items passed, 4136 s
+   PASS  constrained  19 of 19 items passed, 4137 s
+   PASS  sdc          23 of 23 items passed, 4151 s
+   PASS  drc          3 of 3 items passed, 4367 s
+           note: the deck ran on 269 of the die's 1344 windows; --seed draws others
+           note: 201130 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for stripe: run once with --record, and commit it
+   SIGNOFF FAIL stripe (not signed off): 28 passed; failed: record; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the stripe's design passed or stands open on the n-well
+tool row. The run fails on ``record`` alone: runs/signoff.csv held the
+tile's figures and none of the stripe's, because no stripe run had been
+made with ``--record``. The stripe's figures are recorded by the next run
+that rebuilds it, `016 <016_flat_hold_views.rst>`__, since commit 410cc75
+changes the stripe.
+
+The own checks that came after it:
+
+.. code-block:: text
+
+   signoff: own-scan passed in 301 s
+   signoff: own-xcheck passed in 396 s
+   ir: VDD: 1.25 x (0.422% + 1.448%) = 2.337% (at most 3%): PASS
+   ir: VSS: 1.25 x (0.423% + 1.662%) = 2.606% (at most 3%): PASS
+   ir-maps: PASS (4 maps written)
+
+The IR maps at peak load are `ir_015_stripe_VDD.png <ir_015_stripe_VDD.png>`__,
+`ir_015_stripe_VSS.png <ir_015_stripe_VSS.png>`__,
+`ir_015_tile_VDD.png <ir_015_tile_VDD.png>`__ and
+`ir_015_tile_VSS.png <ir_015_tile_VSS.png>`__. The stripe's worst drop is
+at the tiles' own supply pins (the points in the middle of each grey
+tile; ``11.6 mV at g_tile[0].u_tile`` on VSS), and its own cells in the
+spine and the band read less; the tile's worst drop is along its north
+edge, under the pixel port and counters.

@@ -223,7 +223,7 @@ DRC is the detailed router's marker count at the end of its run.
    * - `015_clean_signoff_new_grid <015_clean_signoff_new_grid.rst>`__, M8 and M9 groups at 25 um
      - a1c6977
      - stripe
-     - GDS, sign-off run not ended (IR, slack, electrical, routing passed; flat hold -34.8 SS)
+     - GDS, SIGNOFF FAIL on record alone (no stripe row in runs/signoff.csv), lvs open on the n-well tool row; flat hold -34.8 SS
      - +65.1 core (extracted)
      - 0
      - +5.4 FF, +22.3 SS
