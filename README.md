@@ -31,19 +31,19 @@ to GDS and ended `SIGNOFF PASS tile: 28 passed` twice, at commit 783fd4a
 
 The stripe is not signed off. In run 015 (commit a1c6977) it was built on
 the signed-off tile from the same clean checkout, routed with 0 markers,
-and its whole sign-off run passed every group that had ended when these
-figures were written, among them slack in both modes at SS and FF,
-electrical, IR (1.45% on VDD, 1.66% on VSS against the stripe's 1.8%),
-routing, equivalence, gate-level simulation and mutants. Its LVS group ended
-open on the n-well item alone, a fault of the check that stands in
-[signoff/pending](signoff/pending) (tried again here, with the same 1,880
-rows). Its DRC, clocks, constrained, sdc, exceptions, levels and goals
-groups had not ended, so the run has no verdict yet. Flat timing
-across the hierarchy misses hold in mode `func` (-34.8 ps at SS, -21.3 ps
-at FF, on pixel inputs into tile 2's pixel port registers) while setup is
-met; this is the main open item. Every known miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. RTL freeze
-is declared below.
+and its whole sign-off run passed every check of the design: slack in both
+modes at SS and FF, electrical, IR (1.45% on VDD, 1.66% on VSS against the
+stripe's 1.8%), DRC, clocks, routing, equivalence, gate-level simulation,
+mutants and the rest. Its LVS group ended open on the n-well item alone, a
+fault of the check that stands in [signoff/pending](signoff/pending), and
+the run failed on `record` alone, because runs/signoff.csv had no stripe
+row yet. Flat timing across the hierarchy missed hold in mode `func`
+(-34.8 ps at SS, -21.3 ps at FF, on the pixel inputs); run
+[016](runs/016_flat_hold_views.rst) found the causes (tile views written
+without wire parasitics, and the derates on the tile's own clock tree that
+no view carries), and commit 410cc75 changes the stripe for them. Every
+known miss stands in [signoff/pending](signoff/pending) with its figure and
+cause. RTL freeze is declared below.
 
 Figures come from run 015 (commit a1c6977) unless the row says otherwise.
 
@@ -68,7 +68,7 @@ Figures come from run 015 (commit a1c6977) unless the row says otherwise.
 | routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 router markers, routing group passed | [015](runs/015_clean_signoff_new_grid.rst) |
 | slew | 320 ps | tile worst 283.5 ps at SS; stripe met (electrical group passed; 327.1 ps on two pins before commit 7b08c56) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
 | port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.45% and 1.66% at 1.0x against its 1.8%; the sum at 1.25x not yet run by `make own-ir` | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [first-pass map](runs/ir_stripe_VDD.png) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.45% and 1.66% at 1.0x against its 1.8%; summed at 1.25x by `make own-ir`: 2.34% (VDD) and 2.61% (VSS) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), maps [VDD](runs/ir_015_stripe_VDD.png), [VSS](runs/ir_015_stripe_VSS.png), [tile](runs/ir_015_tile_VDD.png) |
 | tile power | - | 18.8 mW at TT on `test=workload` | [015](runs/015_clean_signoff_new_grid.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst), [015](runs/015_clean_signoff_new_grid.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
