@@ -168,12 +168,14 @@ proc restore_guides {net} {
 # its guides back, and the router runs again. A fresh router session
 # reports about 1,000 markers on the unchanged routed stripe, where the
 # sign-off routing check finds none, and its iterations barely reduce
-# them. The iterations are therefore capped to bound the run time, and the
-# sign-off routing check judges what is left.
+# them: 567 and then 485 markers, all M1 and M2 spacing, in eight minutes
+# each on 12 threads, for 11 hold buffers on 22 nets. The iterations are
+# therefore capped at four, which routes the changed nets and repairs
+# their own markers, and the sign-off routing check judges what is left.
 file delete -force $build/reports/5_3_eco_drc.rpt
 set attempt 1
 while {[dict size $rerouted] && [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-    -droute_end_iter 10} message]} {
+    -droute_end_iter 3} message]} {
   if {$attempt >= 4 || ![regexp {DRT-1231.*No access point for (\S+)/([A-Za-z0-9_]+)} $message -> cell pin]} {
     error "stripe: detailed routing of the ECO failed: $message"
   }
