@@ -76,6 +76,96 @@ Fixes (commit 410cc75)
 Stripe build
 ------------
 
-The stripe is rebuilt with these fixes from a clean clone of commit
-410cc75, on run 015's tile build, whose stamps match (the tile's inputs
-did not change). That run had not ended when this part was written.
+The stripe was rebuilt from a clean clone of commit 410cc75 on run 015's
+tile build, copied with its stamps. The tile's inputs had not changed, and
+the tile's targets were held with ``make -o``, so only the stripe was
+built, from its tile views on. The views now give the tile's tree its
+extracted insertion, and the trunk was balanced against it:
+
+.. code-block:: text
+
+   tile-views: SS parasitics read from build/stripe/tile-views/tdcr_tile_SS.spef, 572 drivers without parasitics
+   stripe: placed 4096 pixel buffers in the band, 27 of them shifted past a tap
+   stripe: chained 12288 delay buffers behind 4096 pixel buffers on 7 rows, 183 cells shifted in all
+   stripe: tile insertion delay at SS 245.5 to 310.0 ps        (run 015: 199.4 to 259.0 ps)
+   stripe: tile insertion delay at FF 151.2 to 189.1 ps        (run 015: 118.8 to 152.9 ps)
+   stripe: balance round 4, spine target 568.4 ps at FF, 0 buffers added
+
+Global routing repaired 84 slew misses and inserted 568 hold buffers,
+against 4,166 in run 015, and ended at +18.2 ps setup and +18.5 ps hold.
+Detailed routing took 97 minutes on 12 threads (markers 9,222, 2,273,
+1,965, 250, 78, 28, 28, 14, then 4 for six iterations, then 0; peak memory
+30.6 GB). The extracted routes missed hold at FF on paths inside the
+stripe, and the routed repair added 11 buffers:
+
+.. code-block:: text
+
+   stripe: routed, setup at SS: WNS     61.9 ps  TNS        0.0 ps
+   stripe: routed, setup at FF: WNS    324.8 ps  TNS        0.0 ps
+   stripe: routed, hold at SS: WNS     12.9 ps  TNS        0.0 ps
+   stripe: routed, hold at FF: WNS    -17.0 ps  TNS      -58.7 ps
+   stripe: repaired, estimated, hold at FF: WNS      5.3 ps  TNS        0.0 ps
+   stripe: 11 cells added, 0 resized or moved, 0 removed
+   stripe: 22 nets to route again
+
+The repair's detailed routing took eight to twenty minutes an iteration
+on the markers of the unchanged routes (567, 485, 481, 481), so the first
+attempt, capped at ten iterations, was stopped after two, and commit
+3f6d1ca caps it at four; the stage ran again from the routed database:
+
+.. code-block:: text
+
+   stripe: 22 nets routed again, 481 router markers left
+   stripe: ECO routed, setup at SS: WNS     61.9 ps  TNS        0.0 ps
+   stripe: ECO routed, setup at FF: WNS    324.9 ps  TNS        0.0 ps
+   stripe: ECO routed, hold at SS: WNS     26.8 ps  TNS        0.0 ps
+   stripe: ECO routed, hold at FF: WNS      3.3 ps  TNS        0.0 ps
+
+The 481 markers are the router's own, all on M1 and M2 spacing, and were
+not reduced by its iterations; whether any of them is real is for the
+sign-off routing and DRC checks to judge, which had not run on this
+database when this record was written.
+
+Flat timing on the routed stripe
+--------------------------------
+
+``scripts/report/flat_timing.tcl`` was run by hand in mode ``func`` at SS
+and FF on the routed stripe before its repair (a netlist written from
+``5_route.odb`` and the stage's own SPEF, ``5_route.spef``), with the
+eight tiles' sign-off netlist and SPEF:
+
+.. code-block:: text
+
+   flat: func SS: setup WNS 5.7 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   flat: func FF: setup WNS 325.9 ps, TNS 0.0 ps; hold WNS -17.0 ps, TNS -58.7 ps
+
+The pixel inputs now meet hold with four buffers each: the worst is
++30.1 ps at SS and +5.0 ps at FF (``px_hit[389]`` into tile 3's
+``u_pixel_port/hit[5]``, the chain adding 35.7 ps at FF). No path across
+a tile's edge misses. The FF miss is the stripe's own -17.0 ps, equal to
+the stripe's timing on its views, and the routed repair above is for it.
+The setup figure at SS is the tile's own worst path.
+
+========================================= ============ ============
+Figure                                    run 015      this run
+========================================= ============ ============
+flat hold, pixel inputs, SS               -34.8 ps     +30.1 ps
+flat hold, pixel inputs, FF               -21.3 ps     +5.0 ps
+flat hold failing endpoints, SS           2,334        0
+hold buffers at global routing            4,166        568
+tile insertion in the view, SS mean       229.2 ps     277.7 ps
+routed setup WNS, SS                      +65.1 ps     +61.9 ps
+========================================= ============ ============
+
+The routed stripe is in `stripe_routed_016.png <stripe_routed_016.png>`__
+and its global routing congestion in
+`stripe_congestion_016.png <stripe_congestion_016.png>`__; the band of
+pixel buffers along the north edge is now eleven rows deep.
+
+What was not run
+----------------
+
+When this record was written, the repaired stripe was being written to
+GDS, and its sign-off run, flat timing in both modes on the sign-off run's
+own SPEF, and the other own checks were to follow. None of them had
+ended.
