@@ -14,10 +14,11 @@ downstream link.
 
 The routed tile of run 010 (89.4 x 128.8 um), north at the top, signal and clock wires
 only: pixel port and counters with the ranker, the crossbar band, the lanes
-and the south-edge receivers. The routed stripe is in [runs/stripe_routed.png](runs/stripe_routed.png), the
+and the south-edge receivers. The routed stripe of run 016 is in [runs/stripe_routed_016.png](runs/stripe_routed_016.png)
+(run 015's in [runs/stripe_routed.png](runs/stripe_routed.png)), the
 global routing congestion of both levels in
 [runs/tile_congestion.png](runs/tile_congestion.png) and
-[runs/stripe_congestion.png](runs/stripe_congestion.png), and the placed
+[runs/stripe_congestion_016.png](runs/stripe_congestion_016.png), and the placed
 levels in [runs/tile_placed.png](runs/tile_placed.png) and
 [runs/stripe_placed.png](runs/stripe_placed.png).
 
