@@ -162,10 +162,49 @@ and its global routing congestion in
 `stripe_congestion_016.png <stripe_congestion_016.png>`__; the band of
 pixel buffers along the north edge is now eleven rows deep.
 
+Sign-off run and flat timing
+----------------------------
+
+``signoff run -j 11 --record signoff/stripe.toml`` was started on the
+repaired stripe, and ``make own-flat-timing`` ran beside it with
+``REPORT_STRIPE_RUN`` set to a copy of that run's netlist and SPEF
+(``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``), taken once
+the run had written them, and ``REPORT_FLAT_JOBS=4``. Flat timing passed
+in both modes at both corners:
+
+.. code-block:: text
+
+   mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  verdict
+   func   SS        5.7 ps       0.0 ps      18.9 ps       0.0 ps  PASS
+   func   FF      326.8 ps       0.0 ps       3.3 ps       0.0 ps  PASS
+   shift  SS      767.4 ps       0.0 ps      18.9 ps       0.0 ps  PASS
+   shift  FF      884.2 ps       0.0 ps       3.3 ps       0.0 ps  PASS
+   flat: PASS
+
+The pixel inputs' worst hold is +30.4 ps at SS and +6.0 ps at FF
+(``u_pixel_port/phase[17]`` and ``hit[5]`` of tile 3). The sign-off run's
+groups that had ended when this record was written all passed, among them
+routing and slack on the database that the routed repair left with 481
+router markers (drc had not ended):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 724 s
+   PASS  corners      11 of 11 items passed, 725 s
+   PASS  slack        30 of 30 items passed, 727 s
+   PASS  power        4 of 4 items passed, 734 s
+   PASS  routing      6 of 6 items passed, 845 s
+   PASS  rtl          7 of 7 items passed, 1010 s
+
+and before them size, structure, design, crossings, equiv, placement,
+bench, coverage, gatesim, grid and parasitics.
+
 What was not run
 ----------------
 
-When this record was written, the repaired stripe was being written to
-GDS, and its sign-off run, flat timing in both modes on the sign-off run's
-own SPEF, and the other own checks were to follow. None of them had
-ended.
+The sign-off run's ir, mutants, lvs, drc, clocks, constrained, sdc,
+exceptions, levels, goals and record groups had not ended when this
+record was written, so the run has no verdict here and the stripe's row
+of runs/signoff.csv is not yet written. ``make own-ir``,
+``make own-ir-maps`` and ``make handoff`` read that run's report and
+follow it.

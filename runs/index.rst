@@ -233,12 +233,12 @@ DRC is the detailed router's marker count at the end of its run.
    * - `016_flat_hold_views <016_flat_hold_views.rst>`__, tile views with parasitics, pixel delay chains
      - 3f6d1ca
      - stripe
-     - GDS, own timing of the repaired routes; flat func hold met across tile edges (+30.1 SS, +5.0 FF on pixel inputs); sign-off run not ended
+     - GDS; flat timing PASS in both modes (hold +18.9 SS, +3.3 FF); sign-off groups passed so far include slack, routing, electrical; run not ended
      - +61.9 core (extracted)
      - 0
      - +3.3 FF, +26.8 SS
      - 0
-     - 0 after 97 minutes; 481 router markers after the routed repair, not yet judged
+     - 0 after 97 minutes; 481 router markers after the routed repair, routing group passed
      - 834.030 x 155.250 um
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45

@@ -48,11 +48,13 @@ the tile's own clock tree, which flat timing applies. Commit 410cc75 reads
 the parasitics back for the views and gives each pixel input three more
 buffers in the band above the tiles. The stripe rebuilt on them (commit
 3f6d1ca, same tile) routed, and its repaired routes meet setup (+61.9 ps
-at SS) and hold (+3.3 ps at FF, +26.8 ps at SS) on its own timing; flat
-timing of its routed database in mode `func` meets hold on every path
-across a tile's edge (pixel inputs +30.1 ps at SS, +5.0 ps at FF). Its
-sign-off run, flat timing in mode `shift` and the other own checks had
-not ended when these figures were written. Every known miss stands in
+at SS) and hold (+3.3 ps at FF, +26.8 ps at SS). Flat timing across the
+hierarchy passes in both modes at SS and FF (`make own-flat-timing`, hold
++18.9 ps at SS and +3.3 ps at FF; pixel inputs +30.4 ps and +6.0 ps). Its
+sign-off run had passed every group that had ended when these figures were
+written (slack, routing, electrical, power, equivalence, gate-level
+simulation and more), but had not ended, so the current stripe has no
+verdict yet and its row of runs/signoff.csv is not written. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze
 is declared below.
 
@@ -65,7 +67,7 @@ before commit 410cc75 and were not measured again on the rebuilt stripe.
 | core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed); rebuilt stripe +61.9 ps (extracted, own timing) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +65.1 ps over both clocks) | [015](runs/015_clean_signoff_new_grid.rst) |
 | hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted); rebuilt stripe +3.3 ps FF, +26.8 ps SS (extracted, own timing) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [016](runs/016_flat_hold_views.rst) |
-| flat timing across the hierarchy | no negative slack | run 015, both modes: hold -34.8 ps SS, -21.3 ps FF on the pixel inputs; run 016, mode func on the routed stripe before its repair: setup +5.7 ps SS, hold +12.9 ps SS, -17.0 ps FF inside the stripe (the miss its repair is for), pixel inputs +30.1 ps SS and +5.0 ps FF; mode shift and the repaired stripe not yet timed flat | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
+| flat timing across the hierarchy | no negative slack | both modes pass at SS and FF: setup +5.7 ps SS (the tile's own worst path), hold +18.9 ps SS and +3.3 ps FF; pixel inputs +30.4 ps SS, +6.0 ps FF (run 015: -34.8 ps and -21.3 ps) | [016](runs/016_flat_hold_views.rst) |
 | scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe `make own-scan` 9 of 9 chains | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels | [015](runs/015_clean_signoff_new_grid.rst) |
 | tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload` |
