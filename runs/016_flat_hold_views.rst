@@ -199,6 +199,16 @@ router markers (drc had not ended):
 and before them size, structure, design, crossings, equiv, placement,
 bench, coverage, gatesim, grid and parasitics.
 
+``make own-scan`` and ``make own-xcheck`` were run beside the sign-off
+run on the rebuilt stripe, from the same clone and build:
+
+.. code-block:: text
+
+   scan tile: 8 of 8 chains pass, flip-flops or block chains off the chains: 0, chain report agrees, 68 s: SCAN PASS
+   scan stripe: 9 of 9 chains pass, flip-flops or block chains off the chains: 0, chain report agrees, 249 s: SCAN PASS
+   xcheck tile: 3 of 3 outputs pass, 37 s: XCHECK PASS
+   xcheck stripe: 5 of 5 outputs pass, 273 s: XCHECK PASS
+
 What was not run
 ----------------
 
