@@ -197,7 +197,16 @@ router markers (drc had not ended):
    PASS  rtl          7 of 7 items passed, 1010 s
 
 and before them size, structure, design, crossings, equiv, placement,
-bench, coverage, gatesim, grid and parasitics.
+bench, coverage, gatesim, grid and parasitics. Later, ir and mutants
+passed too, and lvs ended open on the n-well tool row alone, as in run
+015:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1121 s
+   PASS  mutants      2 of 2 items passed, 1129 s
+   OPEN  lvs          6 of 7 items passed, 1320 s
+           fail wells: 1880 n-wells reach no tap (fill every row): ...
 
 ``make own-scan`` and ``make own-xcheck`` were run beside the sign-off
 run on the rebuilt stripe, from the same clone and build:
@@ -212,8 +221,8 @@ run on the rebuilt stripe, from the same clone and build:
 What was not run
 ----------------
 
-The sign-off run's ir, mutants, lvs, drc, clocks, constrained, sdc,
-exceptions, levels, goals and record groups had not ended when this
+The sign-off run's drc, clocks, constrained, sdc, exceptions, levels,
+goals and record groups had not ended when this
 record was written, so the run has no verdict here and the stripe's row
 of runs/signoff.csv is not yet written. ``make own-ir``,
 ``make own-ir-maps`` and ``make handoff`` read that run's report and

@@ -52,8 +52,9 @@ at SS) and hold (+3.3 ps at FF, +26.8 ps at SS). Flat timing across the
 hierarchy passes in both modes at SS and FF (`make own-flat-timing`, hold
 +18.9 ps at SS and +3.3 ps at FF; pixel inputs +30.4 ps and +6.0 ps). Its
 sign-off run had passed every group that had ended when these figures were
-written (slack, routing, electrical, power, equivalence, gate-level
-simulation and more), but had not ended, so the current stripe has no
+written (slack, routing, electrical, power, IR, equivalence, gate-level
+simulation, mutants and more; lvs open on the n-well tool row alone), but
+had not ended, so the current stripe has no
 verdict yet and its row of runs/signoff.csv is not written. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze
 is declared below.
