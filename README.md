@@ -54,8 +54,10 @@ hierarchy passes in both modes at SS and FF (`make own-flat-timing`, hold
 sign-off run had passed every group that had ended when these figures were
 written (slack, routing, electrical, power, IR, equivalence, gate-level
 simulation, mutants and more; lvs open on the n-well tool row alone), but
-had not ended, so the current stripe has no
-verdict yet and its row of runs/signoff.csv is not written. Every known miss stands in
+had not ended, so the current stripe has no verdict yet and its row of
+runs/signoff.csv is not written. Run 016 rebuilt the stripe from a clean
+clone on run 015's tile build; `make signoff` from a clean checkout of the
+current commit has not been run. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze
 is declared below.
 
@@ -65,9 +67,9 @@ before commit 410cc75 and were not measured again on the rebuilt stripe.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed); rebuilt stripe +61.9 ps (extracted, own timing) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed); rebuilt stripe +61.9 ps (extracted; slack group passed) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +65.1 ps over both clocks) | [015](runs/015_clean_signoff_new_grid.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted); rebuilt stripe +3.3 ps FF, +26.8 ps SS (extracted, own timing) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [016](runs/016_flat_hold_views.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted); rebuilt stripe +3.3 ps FF, +26.8 ps SS (extracted; slack group passed) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [016](runs/016_flat_hold_views.rst) |
 | flat timing across the hierarchy | no negative slack | both modes pass at SS and FF: setup +5.7 ps SS (the tile's own worst path), hold +18.9 ps SS and +3.3 ps FF; pixel inputs +30.4 ps SS, +6.0 ps FF (run 015: -34.8 ps and -21.3 ps) | [016](runs/016_flat_hold_views.rst) |
 | scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe `make own-scan` 9 of 9 chains (runs 015 and 016) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels (runs 015 and 016) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
