@@ -218,12 +218,62 @@ run on the rebuilt stripe, from the same clone and build:
    xcheck tile: 3 of 3 outputs pass, 37 s: XCHECK PASS
    xcheck stripe: 5 of 5 outputs pass, 273 s: XCHECK PASS
 
+End of the sign-off run
+-----------------------
+
+The first sign-off run with ``--record`` was stopped before its drc,
+clocks, constrained, sdc, exceptions, levels, goals and record groups
+ended. ``signoff run -j 14 --record signoff/stripe.toml`` was then run
+again on the same build, in the same clone brought to commit 3a828fb
+(which changed only the README, runs/ and signoff/pending since the
+build). It took 54 minutes, drc 7.5 of them. Every check of the design
+passed, and lvs ended open on the n-well item of signoff/pending alone,
+which the check failed again in the same way:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2776 s
+   PASS  exceptions   3 of 3 items passed, 2777 s
+   PASS  constrained  19 of 19 items passed, 2777 s
+   PASS  sdc          23 of 23 items passed, 2784 s
+   PASS  drc          3 of 3 items passed, 3237 s
+           note: the deck ran on 269 of the die's 1344 windows; --seed draws others
+           note: 203289 markers lie in 19 rules that stock blocks break too, and are not judged
+   OPEN  lvs          6 of 7 items passed, 1313 s
+           fail wells: 1880 n-wells reach no tap (fill every row): ...
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN stripe (not signed off): 27 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The drc group passed on the database that the routed repair left with 481
+router markers. Those markers are all metal spacing on M1 and M2, and
+each of the 481 has among its two sources one of the 171 nets that carry
+the clock tree's non-default rule (double spacing); 383 of them are
+against a rail. The router of the repair holds those nets to the rule,
+while the deck and the routing check hold them to the LEF's spacing, and
+both passed. The stripe's row of runs/signoff.csv comes from this run
+(setup +61.9 ps, hold +3.3 ps, 166.4 mW, 14,161 synthesised cells).
+
+The own checks were run after it from the same clone and build:
+
+.. code-block:: text
+
+   ir: VDD: 1.25 x (0.422% + 1.474%) = 2.370% (at most 3%): PASS
+   ir: VSS: 1.25 x (0.423% + 1.695%) = 2.647% (at most 3%): PASS
+   ir-maps: stripe VDD: 688116 pins, 418 x 78 bins (die from report.json), drop 0.14 to 10.32 mV, worst 1.47% of 0.7 V
+   ir-maps: stripe VSS: 688116 pins, 418 x 78 bins (die from report.json), drop 0.31 to 11.87 mV, worst 1.70% of 0.7 V
+   slvt: tdcr_stripe: PASS: 0.00% SLVT (at most 25%)
+   outline: tdcr_tile is 89.424 x 128.790 um, width 89.424 um (88 to 90 um): PASS
+   channels: widest channel 10.608 um (at most 12 um), pitch 100 um within 0.024 um
+
+``make handoff`` collected the views of both levels. The stripe's IR maps
+are in runs/ir_016_stripe_VDD.png and runs/ir_016_stripe_VSS.png; the
+tile's are those of run 015, whose tile this run reused.
+
 What was not run
 ----------------
 
-The sign-off run's drc, clocks, constrained, sdc, exceptions, levels,
-goals and record groups had not ended when this
-record was written, so the run has no verdict here and the stripe's row
-of runs/signoff.csv is not yet written. ``make own-ir``,
-``make own-ir-maps`` and ``make handoff`` read that run's report and
-follow it.
+``make signoff`` was not run from a clean checkout of these commits. The
+stripe was rebuilt from a clean clone, and the tile's build was taken from
+run 015, whose inputs the later commits do not change. The stripe's
+mutant survivors and the rtl check's 8 compare points that rest on random
+cycles were not analysed again.

@@ -233,12 +233,12 @@ DRC is the detailed router's marker count at the end of its run.
    * - `016_flat_hold_views <016_flat_hold_views.rst>`__, tile views with parasitics, pixel delay chains
      - 3f6d1ca
      - stripe
-     - GDS; flat timing PASS in both modes (hold +18.9 SS, +3.3 FF); sign-off groups passed so far include slack, routing, electrical; run not ended
+     - SIGNOFF OPEN (27 passed; lvs open on the n-well tool row); flat timing PASS in both modes (hold +18.9 SS, +3.3 FF)
      - +61.9 core (extracted)
      - 0
      - +3.3 FF, +26.8 SS
      - 0
-     - 0 after 97 minutes; 481 router markers after the routed repair, routing group passed
+     - 0 after 97 minutes; 481 router markers after the routed repair (clock nets' double-spacing rule), routing and drc groups passed
      - 834.030 x 155.250 um
    * - `004_stripe_mutants <004_stripe_mutants.rst>`__
      - f220f45

@@ -1,4 +1,22 @@
 name,figure,value
+stripe,bench_cycles,6035
+stripe,bench_link_slot_fill_pct,99.83
+stripe,bench_power_from_ns,1776.5
+stripe,bench_power_to_ns,5634.5
+stripe,bench_rebind_cycles,42
+stripe,cell_area_um2,4560.3
+stripe,core_area_um2,127351
+stripe,die_area_um2,129483
+stripe,excepted_endpoints,788
+stripe,exceptions,28
+stripe,hold_slack_ns,0.003337
+stripe,max_delays_ns,1
+stripe,period_ns,1
+stripe,power_mw,166.432
+stripe,setup_slack_ns,0.061905
+stripe,synth_cells,14161
+stripe,timed_endpoints,28356
+stripe,wire_length_um,341499
 tile,bench_counting_pass_cycles,990
 tile,bench_cycles,5633
 tile,bench_power_from_ns,1099

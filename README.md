@@ -30,7 +30,9 @@ to GDS and ended `SIGNOFF PASS tile: 28 passed` twice, at commit 783fd4a
 (run [015](runs/015_clean_signoff_new_grid.rst)), with the figures of run
 [010](runs/010_tile_south_strip.rst).
 
-The stripe is not signed off. In run 015 (commit a1c6977) it was built on
+The stripe is not signed off: its sign-off runs end open on the n-well
+item of lvs, which counts the tiles' n-well rows without looking inside
+the tiles for their taps. In run 015 (commit a1c6977) it was built on
 the signed-off tile from the same clean checkout, routed with 0 markers,
 and its whole sign-off run passed every check of the design: slack in both
 modes at SS and FF, electrical, IR (1.45% on VDD, 1.66% on VSS against the
@@ -46,30 +48,32 @@ timing views had been written without wire parasitics, about 60 ps short
 of the tile's clock insertion at SS, and no view carries the derates on
 the tile's own clock tree, which flat timing applies. Commit 410cc75 reads
 the parasitics back for the views and gives each pixel input three more
-buffers in the band above the tiles. The stripe rebuilt on them (commit
-3f6d1ca, same tile) routed, and its repaired routes meet setup (+61.9 ps
-at SS) and hold (+3.3 ps at FF, +26.8 ps at SS). Flat timing across the
-hierarchy passes in both modes at SS and FF (`make own-flat-timing`, hold
-+18.9 ps at SS and +3.3 ps at FF; pixel inputs +30.4 ps and +6.0 ps). Its
-sign-off run had passed every group that had ended when these figures were
-written (slack, routing, electrical, power, IR, equivalence, gate-level
-simulation, mutants and more; lvs open on the n-well tool row alone), but
-had not ended, so the current stripe has no verdict yet and its row of
-runs/signoff.csv is not written. Run 016 rebuilt the stripe from a clean
-clone on run 015's tile build; `make signoff` from a clean checkout of the
-current commit has not been run. Every known miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. RTL freeze
-is declared below.
+buffers in the band above the tiles. The stripe was rebuilt on them from
+a clean clone (commit 3f6d1ca, on run 015's tile build, whose inputs
+those commits do not change). Its whole sign-off run (commit 3a828fb,
+same build) ended `SIGNOFF OPEN stripe (not signed off): 27 passed; open:
+lvs`: every check of the design passed, setup +61.9 ps at SS and hold
++3.3 ps at FF among them, and lvs failed on the n-well item alone, which
+stands in [signoff/pending](signoff/pending) as a fault of the check. That
+run wrote the stripe's row of [runs/signoff.csv](runs/signoff.csv). Flat
+timing across the hierarchy passes in both modes at SS and FF (`make
+own-flat-timing`, hold +18.9 ps at SS and +3.3 ps at FF; pixel inputs
++30.4 ps and +6.0 ps), and the own scan, four-state, IR, SLVT, outline and
+channel checks pass on the rebuilt stripe. `make signoff` from a clean
+checkout of the current commit has not been run. Every known miss stands
+in [signoff/pending](signoff/pending) with its figure and cause. RTL
+freeze is declared below.
 
 Figures come from run 015 (commit a1c6977) unless the row names run 016
-(commits 410cc75 and 3f6d1ca). Run 015's stripe figures are of the stripe
-before commit 410cc75 and were not measured again on the rebuilt stripe.
+(commits 410cc75 and 3f6d1ca, sign-off run at 3a828fb). Run 015's stripe
+figures are of the stripe before commit 410cc75; rows that name only run
+015 were not measured again on the rebuilt stripe.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed); rebuilt stripe +61.9 ps (extracted; slack group passed) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.7 ps; stripe +65.1 ps (extracted, slack group passed); rebuilt stripe +61.9 ps (extracted; sign-off run of run 016) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | link_clk at SS | 1.6 ns | met (stripe setup worst +65.1 ps over both clocks) | [015](runs/015_clean_signoff_new_grid.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted); rebuilt stripe +3.3 ps FF, +26.8 ps SS (extracted; slack group passed) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [016](runs/016_flat_hold_views.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +2.6 ps FF, +13.8 ps SS; stripe +5.4 ps FF, +22.3 ps SS (extracted); rebuilt stripe +3.3 ps FF, +26.8 ps SS (extracted; sign-off run of run 016) | [015](runs/015_clean_signoff_new_grid.rst), [010](runs/010_tile_south_strip.rst), [016](runs/016_flat_hold_views.rst) |
 | flat timing across the hierarchy | no negative slack | both modes pass at SS and FF: setup +5.7 ps SS (the tile's own worst path), hold +18.9 ps SS and +3.3 ps FF; pixel inputs +30.4 ps SS, +6.0 ps FF (run 015: -34.8 ps and -21.3 ps) | [016](runs/016_flat_hold_views.rst) |
 | scan shift | 10 ns, 8 and 9 chains | tile setup +6.8 ns, hold +2.6 ps, `make own-scan` 8 of 8 chains; stripe `make own-scan` 9 of 9 chains (runs 015 and 016) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | no unknown control output after reset | four-state simulation | `make own-xcheck` passes at both levels (runs 015 and 016) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
@@ -83,10 +87,10 @@ before commit 410cc75 and were not measured again on the rebuilt stripe.
 | channels between tiles | at most 12 um | 10.56 to 10.61 um | own channel check |
 | stripe die | - | 834.030 x 155.250 um | [008](runs/008_stripe_route.rst) |
 | SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | own SLVT check, [015](runs/015_clean_signoff_new_grid.rst) |
-| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; stripe 0 router markers, routing group passed | [015](runs/015_clean_signoff_new_grid.rst) |
+| routing | clean | tile 0 router markers, 0 DRC deck markers, 0 LVS shorts; rebuilt stripe routing and drc groups passed, 481 router markers of the routed repair on nets with the clock double-spacing rule | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst) |
 | slew | 320 ps | tile worst 283.5 ps at SS; stripe met (electrical group passed; 327.1 ps on two pins before commit 7b08c56) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), [014](runs/014_stripe_on_signed_off_tile.rst) |
 | port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; stripe 1.45% and 1.66% at 1.0x against its 1.8%; summed at 1.25x by `make own-ir`: 2.34% (VDD) and 2.61% (VSS) | [010](runs/010_tile_south_strip.rst), [015](runs/015_clean_signoff_new_grid.rst), maps [VDD](runs/ir_015_stripe_VDD.png), [VSS](runs/ir_015_stripe_VSS.png), [tile](runs/ir_015_tile_VDD.png) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; rebuilt stripe 1.47% and 1.70% at 1.0x against its 1.8%; summed at 1.25x by `make own-ir`: 2.37% (VDD) and 2.65% (VSS) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst), maps [VDD](runs/ir_016_stripe_VDD.png), [VSS](runs/ir_016_stripe_VSS.png), [tile](runs/ir_015_tile_VDD.png) |
 | tile power | - | 18.8 mW at TT on `test=workload` | [015](runs/015_clean_signoff_new_grid.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16 | [011](runs/011_clean_signoff.rst), [015](runs/015_clean_signoff_new_grid.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
