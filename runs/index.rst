@@ -250,6 +250,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - 21 of 30 mutants caught, then 28 of 30 (693fdc6)
+   * - `017_mutant_survivors <017_mutant_survivors.rst>`__
+     - 3a828fb
+     - tile and stripe
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 30 of 30 and 19 of 20, stripe 28 of 30 and 16 of 20; 7 survivors argued, no run added
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records.
