@@ -21,7 +21,7 @@ support it.
      - ``u_ranker.lanes_used`` loaded at every ranking edge except the load
        step (``quota_step`` inverted)
      - the register is read only at the tie step, and its input one edge
-       before that equals its input at the load step (proved)
+       before that equals its input at the load step (proved on the ranker)
    * - 105
      - stripe
      - ``g_tile[3].u_tile.u_ranker.star`` loaded at every ranking edge
@@ -103,8 +103,8 @@ fault 14 the second count follows from the structure alone.
      - 140
      - 0
 
-In the tile bench the same lane faults as 91 and 98, applied to lanes 2 and
-4 without the tile condition, fail run ``test=hold``:
+The same faults as 91 and 98, written into lane 2 and lane 4 of the tile, fail
+the tile bench's run ``test=hold``:
 
 .. code-block:: text
 
