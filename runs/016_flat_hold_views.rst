@@ -274,6 +274,6 @@ What was not run
 
 ``make signoff`` was not run from a clean checkout of these commits. The
 stripe was rebuilt from a clean clone, and the tile's build was taken from
-run 015, whose inputs the later commits do not change. The stripe's
-mutant survivors and the rtl check's 8 compare points that rest on random
-cycles were not analysed again.
+run 015, whose inputs the later commits do not change. The rtl check's
+8 compare points that rest on random cycles were not analysed again. The
+mutant survivors are analysed in run 017.

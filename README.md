@@ -92,7 +92,7 @@ figures are of the stripe before commit 410cc75; rows that name only run
 | port skew | 5% of the period or 30 ps | tile 21.1 ps | [010](runs/010_tile_south_strip.rst) |
 | static IR drop | 3% at 1.25x peak, levels added | tile 0.42% (VDD) and 0.42% (VSS) at 1.0x against its 0.6%; rebuilt stripe 1.47% and 1.70% at 1.0x against its 1.8%; summed at 1.25x by `make own-ir`: 2.37% (VDD) and 2.65% (VSS) | [015](runs/015_clean_signoff_new_grid.rst), [016](runs/016_flat_hold_views.rst), maps [VDD](runs/ir_016_stripe_VDD.png), [VSS](runs/ir_016_stripe_VSS.png), [tile](runs/ir_015_tile_VDD.png) |
 | tile power | - | 18.8 mW at TT on `test=workload` | [015](runs/015_clean_signoff_new_grid.rst) |
-| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16; the 7 survivors change no defined output | [011](runs/011_clean_signoff.rst), [015](runs/015_clean_signoff_new_grid.rst), [017](runs/017_mutant_survivors.rst) |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16; run 017 argues that none of the 7 survivors changes an output that the specification defines | [011](runs/011_clean_signoff.rst), [015](runs/015_clean_signoff_new_grid.rst), [017](runs/017_mutant_survivors.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size. The
