@@ -148,6 +148,12 @@ checks come last: `make own-scan` (scan shift simulation of every chain),
 (SLVT share, tile outline, channels, IR at 1.25 times peak load with both
 levels added, IR maps and flat timing across the hierarchy). `make handoff`
 then collects the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
-and the IR maps in `build/handoff`. The whole run takes about six hours
-(run 015: tile 48 minutes alone, stripe build 3 hours 14 minutes, stripe
-sign-off about 40 minutes, then the own checks). Each stage reruns only when the content of its inputs changes.
+and the IR maps in `build/handoff`. The whole run takes about seven and a half
+hours on this machine's 15 cores: the tile's build 1 hour 46 minutes (run
+015), the stripe's build 4 hours 35 minutes with the tile's sign-off run
+beside it (run 016, detailed routing 1 hour 43 minutes and the routed
+repair 1 hour 21 minutes of it), the stripe's sign-off run 54 minutes and
+the own checks about 20 minutes. Each stage reruns only when the content
+of its inputs changes, so `make signoff` run again in the same checkout
+after a stop starts from the last stage that finished; the sign-off runs
+themselves always run again.
