@@ -260,6 +260,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - tile 30 of 30 and 19 of 20, stripe 28 of 30 and 16 of 20; 7 survivors argued, no run added
+   * - `018_release_run_tile_pass <018_release_run_tile_pass.rst>`__, make signoff from a clean checkout
+     - bd5c032
+     - tile
+     - GDS, SIGNOFF PASS, identical to run 015; stripe stopped in detailed routing (global routing the same as run 016)
+     - +5.7 (extracted)
+     - 0
+     - +2.6 FF
+     - 0
+     - 0
+     - 6,224 um2 of cells, 57%
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records.

@@ -25,9 +25,11 @@ levels in [runs/tile_placed.png](runs/tile_placed.png) and
 ## Status
 
 The tile is signed off. `make signoff` from a clean checkout has built it
-to GDS and ended `SIGNOFF PASS tile: 28 passed` twice, at commit 783fd4a
-(run [013](runs/013_clean_signoff_tile_pass.rst)) and at commit a1c6977
-(run [015](runs/015_clean_signoff_new_grid.rst)), with the figures of run
+to GDS and ended `SIGNOFF PASS tile: 28 passed` three times, at commit
+783fd4a (run [013](runs/013_clean_signoff_tile_pass.rst)), at commit
+a1c6977 (run [015](runs/015_clean_signoff_new_grid.rst)) and at commit
+bd5c032 (run [018](runs/018_release_run_tile_pass.rst), the same netlist
+and DEF as run 015), with the figures of run
 [010](runs/010_tile_south_strip.rst).
 
 The stripe is not signed off: its sign-off runs end open on the n-well
@@ -59,8 +61,10 @@ run wrote the stripe's row of [runs/signoff.csv](runs/signoff.csv). Flat
 timing across the hierarchy passes in both modes at SS and FF (`make
 own-flat-timing`, hold +18.9 ps at SS and +3.3 ps at FF; pixel inputs
 +30.4 ps and +6.0 ps), and the own scan, four-state, IR, SLVT, outline and
-channel checks pass on the rebuilt stripe. `make signoff` from a clean
-checkout of the current commit has not been run. Every known miss stands
+channel checks pass on the rebuilt stripe. `make signoff` of commit
+bd5c032 (run [018](runs/018_release_run_tile_pass.rst)) passed the tile
+again and was stopped in the stripe's detailed routing, so the stripe has
+no verdict yet from a whole `make signoff` of the current flow. Every known miss stands
 in [signoff/pending](signoff/pending) with its figure and cause. RTL
 freeze is declared below.
 
