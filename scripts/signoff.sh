@@ -36,7 +36,7 @@ step tile-build make tile-final tile-pictures $tile_cores
 # build on the tile's views. The stripe routes on 12 threads, so the
 # tile's checks get 4 of the machine's 15 cores.
 {
-    step tile-signoff signoff run -j 4 signoff/tile.toml
+    step tile-signoff signoff run -j 4 --record signoff/tile.toml
     step own-scan-tile make own-scan-tile $tile_cores
     step own-xcheck-tile make own-xcheck-tile $tile_cores
 } &
@@ -53,7 +53,7 @@ wait "$tile_checks"
     step own-flat-timing make own-flat-timing $tile_cores
 } &
 stripe_checks=$!
-step stripe-signoff signoff run -j 12 signoff/stripe.toml
+step stripe-signoff signoff run -j 12 --record signoff/stripe.toml
 wait "$stripe_checks"
 step own-reports make -k own-slvt own-outline own-channels own-ir own-ir-maps $tile_cores
 step handoff make handoff $tile_cores
