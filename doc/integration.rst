@@ -10,13 +10,9 @@ edge, and its supply through the package bumps that land on its top metal.
 The :doc:`specification` describes the design, and the :doc:`interface` gives
 the behaviour at each port.
 
-Figures in these notes come from run 016 for the stripe (built at commit
-3f6d1ca) and from run 015 for the tile that it contains (commit a1c6977),
-unless they name another run. The hand-off views were written from those
-databases by run 021. The outline is being changed to a near-square tile of
-about 107 x 107 um in a stripe of about 984 x 134 um. Every outline, pin
-position and bump count below is that of run 016 and will be replaced by the
-figures of the closing run.
+Figures in these notes come from run 024, the ``make signoff`` of commit
+b721766 from a clean checkout, unless they name another run. The hand-off
+views were written from its final databases by the same run.
 
 Outline and pins
 ----------------
@@ -26,30 +22,32 @@ Outline and pins
    :widths: 14 26 60
 
    * - Level
-     - Outline (run 016)
+     - Outline
      - Pins
    * - stripe
-     - 834.030 x 155.250 um
+     - 984.042 x 134.190 um
      - 4,096 pixel pins on M5 along the north edge, 190 pins on M4 along the
        east edge, supply pins on M9 at the bump landings
    * - tile
-     - 89.424 x 128.790 um
+     - 107.136 x 107.460 um
      - 512 pixel pins on M5 along the north edge, 110 pins on M5 at the centre
        of the south edge, supply pins on its M6 straps
 
 The tiles stand in one row in R0, tile 0 at the west, with tile *k*'s west
-edge at *x* = 5.280 + 100 *k* um, each placed on the M5 track nearest that
-position. The row stands at *y* = 21.696 um, above the spine, and a band of
-pixel input buffers lies between the tiles and the north edge.
+edge at *x* = 6.912 + 117.504 *k* um. The pitch is 68 times 1.728 um, so
+every tile's pins and supply landings fall on the same M5 and M7 tracks and
+on the site grid, and the channels between tiles are 10.368 um wide. The row
+stands at *y* = 22.080 um, above the spine, and a band of pixel input
+buffers lies between the tiles and the north edge.
 
 Each pixel pin is 0.024 x 0.2 um and stands directly above the tile pin that
 it feeds. Stripe pixel *q* = 128 *k* + *p* is pixel *p* of tile *k*. Its four
 pins (``px_hit[q]`` and ``px_phase[3q+2:3q]``) are three M5 tracks (0.144 um)
-apart, and the pixels of a tile repeat every 14 tracks (0.672 um), so each
-tile's 128 pixels form a group about 86 um wide and the groups repeat at the
-tile pitch. The pins span *x* = 7.068 to 792.828 um.
+apart, and the pixels of a tile repeat every 17 tracks (0.816 um), so each
+tile's 128 pixels form a group about 104 um wide and the groups repeat at the
+tile pitch. The pins span *x* = 8.412 to 935.004 um.
 
-The east pins are 0.2 x 0.024 um and repeat every 0.768 um, from south to
+The east pins are 0.2 x 0.024 um and repeat every 0.672 um, from south to
 north in this order:
 
 .. list-table::
@@ -62,19 +60,19 @@ north in this order:
    * - ``core_clk``, ``core_rst_n``, ``tb_shot``, ``tb_frame``, ``scan_en``,
        ``test_mode``
      - 6
-     - 2.028 to 5.868
+     - 2.028 to 5.388
    * - ``scan_in[8:0]``, then ``scan_out[8:0]``, index 0 first
      - 18
-     - 6.636 to 19.692
+     - 6.060 to 17.484
    * - ``link_clk``, ``link_rst_n``, ``olink_ready``, ``olink_valid``
      - 4
-     - 20.460 to 22.764
+     - 18.156 to 20.172
    * - ``olink_data[127:0]``, index 0 first
      - 128
-     - 23.532 to 121.068
+     - 20.844 to 106.188
    * - ``dlink_ready``, ``dlink_valid``, then ``dlink_data[31:0]``
      - 34
-     - 121.836 to 147.180
+     - 106.860 to 129.036
 
 The pins are on the 0.048 um track grid of M4 and M5 counted from the
 stripe's origin. Place the stripe at a multiple of 0.048 um in both
@@ -110,28 +108,30 @@ The grid is drawn for the package's bump array: a 50 um pitch in both
 directions, VDD and VSS in a checkerboard, and the origin at the VDD bump 25
 um in from the stripe's lower-left corner. Bump (*i*, *j*) stands at *x* = 25
 + 50 *i* um and *y* = 25 + 50 *j* um and carries VDD where *i* + *j* is even.
-Each bump lands on a 16 um square on M9. On run 016's outline, 3 rows of 17
-bumps land on the stripe, 26 VDD and 25 VSS.
+Each bump lands on a 16 um square on M9. On the stripe's outline 3 rows of
+20 bumps land, 30 VDD and 30 VSS. The width of 984.042 um keeps the landing
+of the easternmost column (*x* = 975 um) inside the die, and the spine head
+east of tile 7 lies under bumps of both rails.
 
-Under each bump column the grid runs a group of four M9 straps, 1.6 um wide
-at a 4 um pitch, VDD, VSS, VDD and VSS from the west, centred 6 and 2 um
-either side of the column, and repeats the group midway between columns. M8
-does the same under each bump row. A landing therefore covers two straps of
-each rail, and it must be joined to the two straps of its own rail only. The
-abstract gives exactly those: each rail's supply pin is the set of its M9
-strap segments inside the landings of its bumps, 52 shapes for VDD and 50
-for VSS, each 1.6 x 16 um.
+Under each bump row, and midway between rows, M8 runs a group of four
+straps across the whole stripe, 1.6 um wide at a 4 um pitch, VDD, VSS, VDD
+and VSS from the south, centred 6 and 2 um either side of the group's
+middle. A landing covers the four straps of its row's group and is joined
+by cuts to the two of its own rail only. M9 runs the same groups north to
+south, two between each pair of bump columns (17.5 and 32.5 um east of a
+column), so that no M9 strap passes under a landing. The abstract gives each
+rail's supply pin as the M9 landings of its bumps, 30 squares of 16 um for
+each rail (run 024).
 
-A different bump origin moves every landing against the straps. After a
-shift by a multiple of 25 um in either direction every landing still lies
-over a group, and only the count of bumps on the die, the IR feed points and
-the supply pins of the abstract change. A shift by any other amount of more
-than 1.2 um leaves a landing without two whole straps of its rail. The grid
-must then be drawn again from the new bump origin (``flow/stripe/pdn.tcl``)
-and the stripe rebuilt from its grid stage, with the feed points and the
-abstract, which repeat that origin. A checkerboard of the other phase needs
-no change to the straps, because each group carries both rails, but the feed
-points and the supply pins follow the phase.
+A different bump origin moves every landing against the straps. A shift of
+up to 1.2 um north or south, or up to 2.5 um east or west, keeps each
+landing over the four straps of its M8 group and clear of the M9 groups. Any
+larger shift needs the grid drawn again from the new origin
+(``flow/stripe/pdn.tcl``) and the stripe rebuilt from its grid stage, with
+the IR feed points and the abstract, which repeat that origin. The grid
+stage stops with an error when a landing meets fewer than two M8 straps of
+its rail. A checkerboard of the other phase needs the same rebuild, because
+the landings' cuts follow the rail.
 
 IR drop
 -------

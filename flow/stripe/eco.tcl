@@ -165,18 +165,24 @@ proc restore_guides {net} {
 # Route the changed nets in detail
 # The router may stop with DRT-1231 on a pin of an untouched net that the
 # new cells left without an access point. That net is unrouted and given
-# its guides back, and the router runs again. A fresh router session
-# reports about 1,000 markers on the unchanged routed stripe, where the
-# sign-off routing check finds none, and its iterations barely reduce
-# them: 567 and then 485 markers, all M1 and M2 spacing, in eight minutes
-# each on 12 threads, for 11 hold buffers on 22 nets. The iterations are
+# its guides back, and the router runs again, up to eight times. The
+# router names the pin in its log and not in the Tcl error, which holds
+# the message id alone, so its output is kept and searched. A fresh router
+# session on the routed stripe of the earlier tile reported about 1,000
+# markers on unchanged routes, where the sign-off routing check found none,
+# and its iterations barely reduced them: 567 and then 485 markers, all M1
+# and M2 spacing, in eight minutes each on 12 threads. The iterations are
 # therefore capped at four, which routes the changed nets and repairs
 # their own markers, and the sign-off routing check judges what is left.
 file delete -force $build/reports/5_3_eco_drc.rpt
 set attempt 1
-while {[dict size $rerouted] && [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-    -droute_end_iter 3} message]} {
-  if {$attempt >= 4 || ![regexp {DRT-1231.*No access point for (\S+)/([A-Za-z0-9_]+)} $message -> cell pin]} {
+while {[dict size $rerouted] && [catch {tee -variable route_log [list detailed_route \
+    -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 3]} message]} {
+  set found [regexp {DRT-1231\]\s+Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $route_log -> cell pin]
+  if {!$found} {
+    set found [regexp {DRT-1231.*No access point for (\S+)/([A-Za-z0-9_]+)} "$message\n$route_log" -> cell pin]
+  }
+  if {$attempt >= 8 || !$found} {
     error "stripe: detailed routing of the ECO failed: $message"
   }
   set inst [$block findInst $cell]
