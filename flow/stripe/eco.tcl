@@ -135,9 +135,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_con
 # global routing are still in the database, so with them it would lay a
 # second route over every existing wire. Every other net's guides are set
 # aside, and its wires stay as they are.
-set guides {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+proc set_guides_aside {net} {
+  global guides
   set kept {}
   foreach guide [$net getGuides] {
     lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
@@ -146,6 +145,12 @@ foreach net [$block getNets] {
     dict set guides [$net getName] $kept
     $net clearGuides
   }
+}
+
+set guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  set_guides_aside $net
 }
 
 # Give a net its guides back
@@ -165,40 +170,80 @@ proc restore_guides {net} {
 # Route the changed nets in detail
 # The router may stop with DRT-1231 on a pin of an untouched net that the
 # new cells left without an access point. That net is unrouted and given
-# its guides back, and the router runs again, up to eight times. The
-# router names the pin in its log and not in the Tcl error, which holds
-# the message id alone, so its output is kept and searched. A fresh router
-# session on the routed stripe of the earlier tile reported about 1,000
-# markers on unchanged routes, where the sign-off routing check found none,
-# and its iterations barely reduced them: 567 and then 485 markers, all M1
-# and M2 spacing, in eight minutes each on 12 threads. The iterations are
-# therefore capped at four, which routes the changed nets and repairs
-# their own markers, and the sign-off routing check judges what is left.
-file delete -force $build/reports/5_3_eco_drc.rpt
-set attempt 1
-while {[dict size $rerouted] && [catch {tee -variable route_log [list detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 3]} message]} {
-  set found [regexp {DRT-1231\]\s+Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $route_log -> cell pin]
-  if {!$found} {
-    set found [regexp {DRT-1231.*No access point for (\S+)/([A-Za-z0-9_]+)} "$message\n$route_log" -> cell pin]
-  }
-  if {$attempt >= 8 || !$found} {
-    error "stripe: detailed routing of the ECO failed: $message"
-  }
-  set inst [$block findInst $cell]
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-    error "stripe: detailed routing of the ECO failed on $cell/$pin, which has no net to route again"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  puts "stripe: no access point on $cell/$pin, so [$net getName] is routed again"
+# its guides back, and the router runs again. The router names the pin in
+# its log and not in the Tcl error, which holds the message id alone, so
+# its output is kept and searched. Its repair of markers can also rip up
+# an untouched net, which has no guides and is left open (two such nets in
+# run 024), so every net left open is routed again from its own guides,
+# with the guides of the nets routed by then set aside. Eight attempts are
+# allowed. A fresh router session on the routed stripe of the earlier tile
+# reported about 1,000 markers on unchanged routes, where the sign-off
+# routing check found none, and its iterations barely reduced them: 567
+# and then 485 markers, all M1 and M2 spacing, in eight minutes each on 12
+# threads. The iterations are therefore capped at four, which routes the
+# changed nets and repairs their own markers, and the sign-off routing
+# check judges what is left.
+proc route_again {net} {
+  global rerouted
   unroute $net
-  if {![dict exists $rerouted [$net getName]]} {
+  if {![llength [$net getGuides]]} {
     restore_guides $net
-    dict set rerouted [$net getName] 1
+  }
+  dict set rerouted [$net getName] 1
+}
+
+file delete -force $build/reports/5_3_eco_drc.rpt
+set routed_again [dict keys $rerouted]
+set attempt 1
+while {[dict size $rerouted]} {
+  if {$attempt > 8} {
+    error "stripe: the ECO's nets are not all routed after eight attempts"
   }
   incr attempt
+  if {[catch {tee -variable route_log [list detailed_route \
+      -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 3]} message]} {
+    set found [regexp {DRT-1231\]\s+Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $route_log -> cell pin]
+    if {!$found} {
+      set found [regexp {DRT-1231.*No access point for (\S+)/([A-Za-z0-9_]+)} "$message\n$route_log" -> cell pin]
+    }
+    if {!$found} {
+      error "stripe: detailed routing of the ECO failed: $message"
+    }
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      error "stripe: detailed routing of the ECO failed on $cell/$pin, which has no net to route again"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    puts "stripe: no access point on $cell/$pin, so [$net getName] is routed again"
+    route_again $net
+    lappend routed_again [$net getName]
+    continue
+  }
+
+  # Route again every net left open
+  tee -quiet -variable check_log {design_is_routed -verbose}
+  set open {}
+  foreach {line name} [regexp -all -inline {Net (\S+) is not routed} $check_log] {
+    lappend open $name
+  }
+  set open [lsort -unique $open]
+  foreach name [dict keys $rerouted] {
+    if {$name ni $open} {
+      set_guides_aside [$block findNet $name]
+    }
+  }
+  set rerouted {}
+  foreach name $open {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "stripe: no net $name to route again"
+    }
+    puts "stripe: $name is left open, so it is routed again"
+    route_again $net
+    lappend routed_again $name
+  }
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "stripe: some nets are left unrouted after the ECO"
 }
 set markers 0
@@ -207,7 +252,7 @@ if {[file exists $build/reports/5_3_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
-puts "stripe: [dict size $rerouted] nets routed again, $markers router markers left"
+puts "stripe: [llength [lsort -unique $routed_again]] nets routed again in [expr {$attempt - 1}] attempts, $markers router markers left"
 global_connect
 write_stage 5_3_eco
 
