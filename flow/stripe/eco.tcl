@@ -173,10 +173,11 @@ proc restore_guides {net} {
 # its guides back, and the router runs again. The router names the pin in
 # its log and not in the Tcl error, which holds the message id alone, so
 # its output is kept and searched. Its repair of markers can also rip up
-# an untouched net, which has no guides and is left open (two such nets in
-# run 024), so every net left open is routed again from its own guides,
-# with the guides of the nets routed by then set aside. Eight attempts are
-# allowed. A fresh router session on the routed stripe of the earlier tile
+# an untouched net, which has no guides and is left open or shorted (two
+# open nets and seven M4 shorts between two others in run 024), so every
+# net left open or named by a marker is routed again from its own guides,
+# with the guides of the nets routed by then set aside. Up to five attempts
+# are made for these, and eight in all. A fresh router session on the routed stripe of the earlier tile
 # reported about 1,000 markers on unchanged routes, where the sign-off
 # routing check found none, and its iterations barely reduced them: 567
 # and then 485 markers, all M1 and M2 spacing, in eight minutes each on 12
@@ -220,13 +221,26 @@ while {[dict size $rerouted]} {
     continue
   }
 
-  # Route again every net left open
+  # Route again every net left open or on a marker
   tee -quiet -variable check_log {design_is_routed -verbose}
   set open {}
   foreach {line name} [regexp -all -inline {Net (\S+) is not routed} $check_log] {
     lappend open $name
   }
+  if {[file exists $build/reports/5_3_eco_drc.rpt]} {
+    set stream [open $build/reports/5_3_eco_drc.rpt]
+    foreach {token name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+      if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+        lappend open $name
+      }
+    }
+    close $stream
+  }
   set open [lsort -unique $open]
+  if {[llength $open] && $attempt > 5} {
+    puts "stripe: [llength $open] nets are still open or on markers after [expr {$attempt - 1}] attempts"
+    break
+  }
   foreach name [dict keys $rerouted] {
     if {$name ni $open} {
       set_guides_aside [$block findNet $name]
@@ -238,7 +252,7 @@ while {[dict size $rerouted]} {
     if {$net eq "NULL"} {
       error "stripe: no net $name to route again"
     }
-    puts "stripe: $name is left open, so it is routed again"
+    puts "stripe: $name is left open or on a marker, so it is routed again"
     route_again $net
     lappend routed_again $name
   }
