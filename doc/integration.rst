@@ -10,9 +10,12 @@ edge, and its supply through the package bumps that land on its top metal.
 The :doc:`specification` describes the design, and the :doc:`interface` gives
 the behaviour at each port.
 
-Figures in these notes come from run 024, the ``make signoff`` of commit
-b721766 from a clean checkout, unless they name another run. The hand-off
-views were written from its final databases by the same run.
+The outline, pins and bumps below are those of the stripe on the
+near-square tile, built by ``make signoff`` of commit b721766 (run 024).
+That stripe is not yet signed off, and the figures of timing, IR drop,
+scan chains and the hand-off views still come from run 016's stripe on the
+earlier tile (commit 3f6d1ca) and from run 021, which wrote its views,
+unless they name another run.
 
 Outline and pins
 ----------------
@@ -120,8 +123,8 @@ middle. A landing covers the four straps of its row's group and is joined
 by cuts to the two of its own rail only. M9 runs the same groups north to
 south, two between each pair of bump columns (17.5 and 32.5 um east of a
 column), so that no M9 strap passes under a landing. The abstract gives each
-rail's supply pin as the M9 landings of its bumps, 30 squares of 16 um for
-each rail (run 024).
+rail's supply pin as the M9 landings of its bumps, 16 um squares, 30 for
+each rail on this outline (the grid stage of run 024 counts the landings).
 
 A different bump origin moves every landing against the straps. A shift of
 up to 1.2 um north or south, or up to 2.5 um east or west, keeps each
@@ -583,8 +586,9 @@ What is not signed off
   every check of the design and ended open on the n-well item of LVS, which
   stands in ``signoff/pending`` as a fault of the check, and ``make signoff``
   of the current flow has not yet reached the stripe's sign-off.
-* The outline and the pin positions above are run 016's and will change
-  with the near-square tile.
+* The timing, IR and view figures above are those of run 016's stripe on
+  the earlier tile. The stripe on the near-square tile (run 024) has not
+  passed its routed ECO, and no hand-off views have been written from it.
 * The chip-level use of the views has not been exercised beyond run 021. There
   the stripe's abstract was placed in an empty die and 32 of its edge pins
   routed without violations, and the LVS netlists were written but not

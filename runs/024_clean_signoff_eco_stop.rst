@@ -143,5 +143,5 @@ Not checked
 
 Where the 8,827 first markers of the stripe's detailed routing lie was not
 mapped. The same routed database was taken on through the repaired ECO in
-the same folder, outside ``make signoff``; ``make signoff`` of commit
+the same folder, outside ``make signoff``, and ``make signoff`` of commit
 b7fa710 was started from a fresh clone at 20:01 (run 025).

@@ -320,6 +320,26 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - 0
      - tile routing 45 minutes on 14 threads; 70 scan hops between spine taps found
+   * - `024_clean_signoff_eco_stop <024_clean_signoff_eco_stop.rst>`__, make signoff of b721766 from a clean checkout
+     - b721766
+     - tile; stripe to its routed ECO
+     - tile ``SIGNOFF PASS`` (and with ``--release``); stripe stopped on DRT-1231 in the ECO
+     - tile +16.0 ps; stripe +56.4 ps (routed)
+     - 0.0
+     - tile +6.2 ps; stripe -16.1 ps FF (routed)
+     - -
+     - tile 0; stripe 0 before the ECO
+     - stripe routing 37 minutes from 8,827 first markers; tile built in 36 minutes
+   * - `025_clean_signoff_eco_shorts <025_clean_signoff_eco_shorts.rst>`__, make signoff of b7fa710 from a clean checkout
+     - b7fa710 to 1c39a99
+     - tile; stripe to its routed ECO, stopped by hand
+     - tile ``SIGNOFF PASS``; the ECO's repair shorts two untouched nets on M4
+     - stripe +59.0 ps (after the ECO, outside make signoff)
+     - 0.0
+     - stripe +0.3 ps FF (after the ECO)
+     - -
+     - stripe 7 shorts after the ECO
+     - same databases as run 024 up to the ECO
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the

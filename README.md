@@ -10,49 +10,51 @@ the tiles' events into a 128-bit output link on its own 625 MHz clock,
 distributes the time base, and decodes configuration packets from a 32-bit
 downstream link.
 
-![routed tile](runs/tile_routed_022.png)
+![routed stripe](runs/stripe_routed_024.png)
 
-The routed tile of run 022 (107.1 x 107.5 um), north at the top, signal and
-clock wires only. Its global routing congestion is in
-[runs/tile_congestion_022.png](runs/tile_congestion_022.png). The stripe has
-not yet been routed on this tile; the routed stripe of run 016, on the
-earlier 89.4 x 128.8 um tile and its 100 um pitch, is in
-[runs/stripe_routed_016.png](runs/stripe_routed_016.png), with its congestion
-in [runs/stripe_congestion_016.png](runs/stripe_congestion_016.png).
+The stripe of run 025 (984.0 x 134.2 um) after its detailed routing and
+routed ECO, north at the top, signal and clock wires only: the eight tiles
+in a row, the pixel band along the north edge, the spine below the tiles
+and the spine head at the east end. This database still holds seven M4
+shorts from the ECO (see below). Its global routing congestion is in
+[runs/stripe_congestion_024.png](runs/stripe_congestion_024.png). The routed
+tile of run 022 is in [runs/tile_routed_022.png](runs/tile_routed_022.png).
 
 ## Status
 
-Figures below are from commit 2bf9c48 and earlier, as each row names.
+Figures below are from commits b721766 to 1c39a99 (runs 024 and 025) and
+earlier, as each row names.
 
-**Tile: signed off.** The near-square tile (107.136 x 107.460 um, height over
-width 1.003, 11,512.8 um2 against the 11,800 um2 goal) was built stage by
-stage from commits 122a44d to 76d72a6 and its sign-off run ended
-`SIGNOFF PASS tile: 27 passed` (run [022](runs/022_square_tile.rst), recorded
-in [runs/signoff.csv](runs/signoff.csv)). Rebuilt on a new machine at commit 90340e9
-with routing on 14 threads (run [023](runs/023_tile_rebuild_stripe_tree.rst)),
-it ended `SIGNOFF PASS tile: 28 passed` again, at setup +12.0 ps and hold
-+5.6 ps; runs/signoff.csv keeps run 022's rows.
+**Tile: signed off.** The near-square tile (107.136 x 107.460 um, height
+over width 1.003, 11,512.8 um2 against the 11,800 um2 goal) was built by
+`make signoff` from a clean checkout twice on this machine, in 36 minutes
+each, with the same final DEF and netlist (SHA-256), and its sign-off runs
+ended `SIGNOFF PASS tile: 27 passed` (runs
+[024](runs/024_clean_signoff_eco_stop.rst) and
+[025](runs/025_clean_signoff_eco_shorts.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv)): setup +16.0 ps at SS, hold +6.2 ps
+at FF, IR 0.45% and 0.42% against 0.6%. `signoff run --release` on run
+024's tile also ended `SIGNOFF PASS tile: 28 passed`.
 
-**Stripe: open.** The stripe's floorplan was derived again for the square
-tile: pitch 117.504 um (68 x 1.728 um), channels 10.368 um, die 984.042 x
-134.190 um (132,052 um2 against the 138,000 um2 goal), one M7 phase to every
-tile origin, a 16 um M9 landing of its own rail at each of the 60 bumps, and
-the tiles' tap master in the stripe. It was placed and passed its floorplan
-check and `signoff run --early`, but its build on the square tile stopped in
-the hold repair on the global routes (run 022). Run 023 built it again to
-its clock trees (hold +5.0 ps at FF, setup +24.2 ps at SS, placement
-parasitics) and stopped there, so the stripe has no routed
-database, no sign-off verdict and no IR, DRC or lvs figure on this
-floorplan. The last whole stripe sign-off run was on the earlier tile (run
-[016](runs/016_flat_hold_views.rst), commit 3a828fb): `SIGNOFF OPEN stripe
-(not signed off): 27 passed; open: lvs`, open on the n-well item alone.
+**Stripe: not signed off.** Both `make signoff` runs built the stripe on
+the square tile through detailed routing (0 markers, from 8,827 at the
+first iteration, in 37 to 41 minutes) and stopped in the routed ECO, which
+must repair one hold miss at FF (-16.1 ps on the extracted routes). Run 024
+stopped because the ECO did not find the pin of a DRT-1231 stop in this
+OpenROAD's output. In run 025 that was mended, and then the router's repair
+left two untouched nets open and shorted two others on M4 in seven places.
+The open nets are now routed again, but the seven shorts come back at the
+same places when their nets are routed again, so run 025 was stopped. The
+cause is not yet found. A final database with the shorts was given to the
+sign-off command outside `make signoff`
+([025](runs/025_clean_signoff_eco_shorts.rst)).
 
-**Not yet done:** a `make signoff` of the current flow from a clean
-checkout (the flow's whole run has never ended under five hours), the
-stripe's sign-off on the new floorplan, the lvs n-well item with one tap
-master, flat timing, scan shift, four-state simulation and the IR sum on
-the new stripe, and the release. Every known miss stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+**Not done:** a `make signoff` that ends `SIGNOFF PASS` at both levels
+(held up by the routed ECO above; the whole run would take about 3.5
+hours on this machine), the stripe's sign-off on that run, flat timing,
+scan shift and the IR sum on a signed-off stripe, and the release. Every
+known miss stands in [signoff/pending](signoff/pending) with its figure and
+cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -142,13 +144,13 @@ the IR maps in `build/handoff`, and reads every abstract and Liberty view
 back with its netlist, in about four minutes (run
 [021](runs/021_handoff_views.rst)). [doc/integration.rst](doc/integration.rst)
 describes the views. No whole run of the current flow has
-ended. Run 022's stages took, for the tile, 204 s of synthesis, 269 s of
-floorplan and placement, 277 s of clock tree, 68 minutes of routing on 12
-threads and 7 minutes of reports and finishing; its sign-off run about 32
-minutes beside the stripe's build; and for the stripe, 79 s of tile views,
-99 s of synthesis, 9.5 minutes of clock trees and 6.5 minutes of their
-repair before global routing. Run 016 took 97 minutes of detailed routing
-and a 54-minute sign-off run on the earlier stripe. Each stage reruns only
+ended. In run 024 (clean checkout, 15 cores) the tile took 36 minutes to
+GDS (26 minutes of routing on 14 threads) and its sign-off run 13 minutes
+beside the stripe's build; the stripe took 11 minutes to its clock trees
+and their repair, 19 minutes of global routing and its repair, and 37
+minutes of detailed routing on 12 threads, and stopped in the routed ECO
+(run 025: about 8 minutes an attempt). Run 016 took a 54-minute sign-off
+run on the earlier stripe. Each stage reruns only
 when the content of its inputs changes, so `make signoff` run again in the
 same checkout after a stop starts from the last stage that finished; the
 sign-off runs themselves always run again.
