@@ -122,6 +122,7 @@ if {[llength $chain_rows] < 2 * $chain_stages} {
 set chain_rows [lrange $chain_rows 0 [expr {2 * $chain_stages + 1}]]
 set index 0
 set chained 0
+set chain_buffers {}
 foreach target $targets {
   lassign $target x inst
   set loads {}
@@ -144,11 +145,20 @@ foreach target $targets {
       -buffer_name $name -net_name ${name}net]
     # insert_buffer appends a number to the name that it is given
     set buffer [sta::sta_to_db_inst $made]
-    $buffer setDoNotTouch 1
+    lappend chain_buffers $buffer
     incr moved [place_in_row $buffer $x $y]
     incr chained
   }
   incr index
+}
+
+# Connect the chain buffers' supply pins, then keep them from the resizer
+# global_connect leaves a do-not-touch cell as it is, so a buffer marked
+# before it has no supply net, and the IR check cannot count its current
+# (seen on the final stripe of run 025).
+global_connect
+foreach buffer $chain_buffers {
+  $buffer setDoNotTouch 1
 }
 puts "stripe: chained $chained delay buffers behind $index pixel buffers on [llength $chain_rows] rows, $moved cells shifted in all"
 
