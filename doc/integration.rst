@@ -586,6 +586,9 @@ What is not signed off
   every check of the design and ended open on the n-well item of LVS, which
   stands in ``signoff/pending`` as a fault of the check, and ``make signoff``
   of the current flow has not yet reached the stripe's sign-off.
+* The 16 um M9 landings described under Bumps and supply pins break M9's
+  maximum width of 2 um (run 025), so each landing will be drawn as M9
+  strips, and the abstract's supply pins will change with it.
 * The timing, IR and view figures above are those of run 016's stripe on
   the earlier tile. The stripe on the near-square tile (run 024) has not
   passed its routed ECO, and no hand-off views have been written from it.

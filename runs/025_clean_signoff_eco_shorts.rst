@@ -111,7 +111,61 @@ this database is `stripe_routed_024.png <stripe_routed_024.png>`__ and its
 global routing congestion `stripe_congestion_024.png
 <stripe_congestion_024.png>`__.
 
-SIGNOFF_SECTION
+Sign-off of that database
+-------------------------
+
+``signoff run -j 13 signoff/stripe.toml`` on this database, outside ``make
+signoff`` and without ``--record``, started at 23:04. It ended at 23:33 with
+``SIGNOFF FAIL stripe (not signed off): 26 passed; failed: grid, ir, drc,
+record``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 142 s
+   PASS  gatesim      24 of 24 items passed, 172 s
+   FAIL  grid         6 of 7 items passed, 298 s
+           fail pins: 8192 supply pins are on no net of their kind (global_connect ties cells that were added late): px_delay1_0_4283/VDD, ...
+   PASS  slack        30 of 30 items passed, 335 s
+   ERROR ir           0 of 1 items passed, 340 s
+           error run: the current of px_delay1_0_4283, px_delay1_1_4284, px_delay1_2_4285 and 4093 more cannot be counted, since their supply pins are on no supply net
+   PASS  routing      6 of 6 items passed, 478 s
+   PASS  lvs          7 of 7 items passed, 616 s
+           note: nothing fails under the pending row stripe:lvs:wells in signoff 1.6d: remove the row if its fault is mended
+   PASS  mutants      2 of 2 items passed, 900 s
+
+* The routing and lvs checks pass with the ECO's seven router markers in
+  place: the sign-off's own routing check and the trace of the GDS's metal
+  find no short between ``u_fanout/_0462_`` and ``_0487_``. Had run 025 not
+  been stopped, its ECO would have left those markers after five attempts
+  and gone on.
+* The lvs item of the n-wells passes now that the stripe places the tile's
+  tap master, so its ``tool:`` row is taken out of signoff/pending.
+* The grid and IR checks fail on one cause: the 4,096 delay buffers of the
+  pixel band are marked do-not-touch before ``global_connect`` runs, and
+  ``global_connect`` leaves such cells unconnected, so their supply pins
+  have no net. Commit d472b98 connects them before marking them. Its stage
+  was run alone on run 024's grid database: 8,192 unconnected supply pins
+  before, 0 after. The IR drop of the stripe on this floorplan is therefore
+  still not measured.
+* The drc check fails on one rule that stock blocks do not break: the 16
+  um M9 landings are wider than M9's maximum width of 2 um.
+
+  .. code-block:: text
+
+     FAIL  drc          3 of 4 items passed, 1632 s
+             fail rule/M9.W.5: 35 of 'Max. width of M9 : 2000nm' at (975.00, 125.00) in tdcr_stripe, (975.00, 75.00) in tdcr_stripe, (975.00, 25.00) in tdcr_stripe and 32 more; stock blocks have none
+
+  The deck ran on 278 of 1,386 windows, so the 35 are the landings in
+  those windows, and every one of the 60 landings breaks the rule. A
+  landing must be drawn as M9 strips of at most 2 um, joined below through
+  M8, and the abstract's supply pins follow it. That change was not made
+  in this session.
+* The record check fails because the clone's runs/signoff.csv had lost its
+  stripe rows to run 024's ``--record`` of a stripe run on a missing
+  database; the committed file keeps run 016's rows.
+* The figures of this run: setup +59.0 ps, hold +0.3 ps, 161.73 mW at TT on
+  ``test=workload`` (the eight tiles at 18.75 mW each), die 132,050 um2
+  against the 138,000 um2 goal (goals passed), 371,540 um of wire.
 
 Next
 ----
@@ -123,4 +177,5 @@ Next
   disturb the fan-out stage.
 * Find why the global-route estimate passed that endpoint by 17 ps more
   than extraction, so that the routed database needs no ECO.
+* Draw each bump landing as M9 strips within the 2 um maximum width.
 * Then one ``make signoff`` from a clean checkout.

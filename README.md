@@ -47,20 +47,28 @@ The open nets are now routed again, but the seven shorts come back at the
 same places when their nets are routed again, so run 025 was stopped. The
 cause is not yet found. A final database with the shorts was given to the
 sign-off command outside `make signoff`
-([025](runs/025_clean_signoff_eco_shorts.rst)).
+([025](runs/025_clean_signoff_eco_shorts.rst)): `SIGNOFF FAIL stripe (not
+signed off): 26 passed; failed: grid, ir, drc, record`. Timing, routing
+(the seven markers are not seen as shorts) and lvs, n-wells included,
+passed. The grid and IR checks failed because the 4,096 delay buffers of
+the pixel band had no supply net, which commit d472b98 mends at its stage;
+the drc check failed because every 16 um M9 bump landing breaks M9's 2 um
+maximum width (M9.W.5), which is not yet mended; the record check failed on
+a damaged copy of runs/signoff.csv in that checkout.
 
-**Not done:** a `make signoff` that ends `SIGNOFF PASS` at both levels
-(held up by the routed ECO above; the whole run would take about 3.5
-hours on this machine), the stripe's sign-off on that run, flat timing,
-scan shift and the IR sum on a signed-off stripe, and the release. Every
-known miss stands in [signoff/pending](signoff/pending) with its figure and
-cause.
+**Not done:** a `make signoff` that ends `SIGNOFF PASS` at both levels,
+which needs the bump landings drawn within M9's maximum width and then a
+whole run from a clean checkout (about 3.5 hours on this machine); the
+stripe's IR drop on the new grid, flat timing, scan shift and the IR sum
+on that run; and the release. [signoff/pending](signoff/pending) lists the
+landings' width. The grid and IR items are not listed, since their cause is
+mended, and the stripe's hold at FF keeps only 0.3 ps after its ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +16.0 ps (square tile, extracted, sign-off run); stripe +61.9 ps on the earlier tile | [022](runs/022_square_tile.rst), [016](runs/016_flat_hold_views.rst) |
-| link_clk at SS | 1.6 ns | met on the earlier stripe (setup worst over both clocks +61.9 ps) | [016](runs/016_flat_hold_views.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +6.2 ps FF (square tile); stripe +3.3 ps FF, +26.8 ps SS on the earlier tile | [022](runs/022_square_tile.rst), [016](runs/016_flat_hold_views.rst) |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +16.0 ps (square tile, extracted, sign-off run); stripe +59.0 ps after its ECO, not signed off (slack check passed outside `make signoff`) | [024](runs/024_clean_signoff_eco_stop.rst), [025](runs/025_clean_signoff_eco_shorts.rst) |
+| link_clk at SS | 1.6 ns | met on the square-tile stripe after its ECO (setup worst over both clocks +59.0 ps), not signed off | [025](runs/025_clean_signoff_eco_shorts.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +6.2 ps FF (square tile); stripe -16.1 ps FF on its routes, +0.3 ps FF and +32.4 ps SS after its ECO, not signed off | [024](runs/024_clean_signoff_eco_stop.rst), [025](runs/025_clean_signoff_eco_shorts.rst) |
 | flat timing across the hierarchy | no negative slack | not run on the square tile; earlier tile: both modes pass, hold +3.3 ps FF, pixel inputs +6.0 ps FF | [016](runs/016_flat_hold_views.rst) |
 | scan shift | 10 ns, 8 and 9 chains | not run on the square tile; `make own-scan` 8 of 8 and 9 of 9 chains on the earlier levels | [016](runs/016_flat_hold_views.rst) |
 | no unknown control output after reset | four-state simulation | not run on the square tile; `make own-xcheck` passed at both earlier levels | [016](runs/016_flat_hold_views.rst) |
@@ -74,9 +82,9 @@ cause.
 | channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (placed stripe; own channel check not yet run on a final stripe) | [022](runs/022_square_tile.rst) |
 | stripe die | at most 138,000 um2 | 984.042 x 134.190 um, 132,052 um2 (placed) | [022](runs/022_square_tile.rst) |
 | SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | own SLVT check, [015](runs/015_clean_signoff_new_grid.rst) |
-| routing | clean | tile 0 router markers, drc and lvs groups passed (square tile); earlier stripe drc group passed | [022](runs/022_square_tile.rst), [016](runs/016_flat_hold_views.rst) |
+| routing | clean | tile 0 router markers, drc and lvs groups passed (square tile); square-tile stripe 0 router markers before its ECO and 7 after it, routing and lvs checks passed (n-wells included) outside `make signoff` | [024](runs/024_clean_signoff_eco_stop.rst), [025](runs/025_clean_signoff_eco_shorts.rst) |
 | port skew | 5% of the period or 30 ps | tile 26.5 ps at SS | [022](runs/022_square_tile.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.455% (VDD) and 0.423% (VSS) at 1.0x against its 0.6% (square tile); stripe not measured on the new grid (earlier: 1.47% and 1.70% against 1.8%, sum at 1.25x 2.37% and 2.65%) | [022](runs/022_square_tile.rst), [016](runs/016_flat_hold_views.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.455% (VDD) and 0.423% (VSS) at 1.0x against its 0.6% (square tile); stripe not measured on the new grid, since 4,096 pixel delay buffers had no supply net (mended at their stage, not yet rerun) (earlier: 1.47% and 1.70% against 1.8%, sum at 1.25x 2.37% and 2.65%) | [022](runs/022_square_tile.rst), [016](runs/016_flat_hold_views.rst) |
 | tile power | - | 18.75 mW at TT on `test=workload` | [022](runs/022_square_tile.rst) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 19, stripe 28 and 16; run 017 argues that none of the 7 survivors changes an output that the specification defines | [015](runs/015_clean_signoff_new_grid.rst), [017](runs/017_mutant_survivors.rst) |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [011](runs/011_clean_signoff.rst) |
