@@ -333,7 +333,7 @@ DRC is the detailed router's marker count at the end of its run.
    * - `025_clean_signoff_eco_shorts <025_clean_signoff_eco_shorts.rst>`__, make signoff of b7fa710 from a clean checkout
      - b7fa710 to 1c39a99
      - tile; stripe to its routed ECO, stopped by hand
-     - tile ``SIGNOFF PASS``; the ECO's repair shorts two untouched nets on M4
+     - tile ``SIGNOFF PASS``; ECO stopped on seven M4 markers; stripe sign-off outside make signoff ``SIGNOFF FAIL`` (grid, ir, drc, record)
      - stripe +59.0 ps (after the ECO, outside make signoff)
      - 0.0
      - stripe +0.3 ps FF (after the ECO)
