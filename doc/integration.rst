@@ -111,7 +111,9 @@ The grid is drawn for the package's bump array: a 50 um pitch in both
 directions, VDD and VSS in a checkerboard, and the origin at the VDD bump 25
 um in from the stripe's lower-left corner. Bump (*i*, *j*) stands at *x* = 25
 + 50 *i* um and *y* = 25 + 50 *j* um and carries VDD where *i* + *j* is even.
-Each bump lands on a 16 um square on M9. On the stripe's outline 3 rows of
+Each bump lands on a 16 um square on M9, drawn as six strips 1.6 um wide
+at a 2.88 um pitch, because the kit's rule deck allows M9 no wider than 2 um.
+On the stripe's outline 3 rows of
 20 bumps land, 30 VDD and 30 VSS. The width of 984.042 um keeps the landing
 of the easternmost column (*x* = 975 um) inside the die, and the spine head
 east of tile 7 lies under bumps of both rails.
@@ -119,16 +121,18 @@ east of tile 7 lies under bumps of both rails.
 Under each bump row, and midway between rows, M8 runs a group of four
 straps across the whole stripe, 1.6 um wide at a 4 um pitch, VDD, VSS, VDD
 and VSS from the south, centred 6 and 2 um either side of the group's
-middle. A landing covers the four straps of its row's group and is joined
-by cuts to the two of its own rail only. M9 runs the same groups north to
+middle. A landing covers the four straps of its row's group, and each of
+its strips is joined by cuts to the two of its own rail only. M9 runs the same groups north to
 south, two between each pair of bump columns (17.5 and 32.5 um east of a
 column), so that no M9 strap passes under a landing. The abstract gives each
-rail's supply pin as the M9 landings of its bumps, 16 um squares, 30 for
-each rail on this outline (the grid stage of run 024 counts the landings).
+rail's supply pin as the M9 landings of its bumps, one port of six strips
+for each bump, 30 for each rail on this outline (the grid stage counts the
+landings).
 
 A different bump origin moves every landing against the straps. A shift of
-up to 1.2 um north or south, or up to 2.5 um east or west, keeps each
-landing over the four straps of its M8 group and clear of the M9 groups. Any
+up to 1.2 um north or south, or up to 1.7 um east or west, keeps each
+landing over the four straps of its M8 group and 1 um or more from the M9
+groups, the spacing that wide M9 needs. Any
 larger shift needs the grid drawn again from the new origin
 (``flow/stripe/pdn.tcl``) and the stripe rebuilt from its grid stage, with
 the IR feed points and the abstract, which repeat that origin. The grid

@@ -1002,8 +1002,9 @@ The M7 straps land on each tile M6 strap at most 20 um apart. The tile grid is
 M1 and M2 rails with M5 straps (0.12 um wide at a 5.376 um pitch) and one VDD
 and VSS pair of M6 straps (0.288 um each) in every 84-track period. Its M6
 straps are its supply pins. The tile's IR analysis is fed at the M7 landing
-points. The stripe's is fed under each bump's landing, at points on the two
-M9 straps of the bump's rail that the landing covers.
+points. The stripe's is fed under each bump's landing, at the cuts where the
+landing's six M9 strips (1.6 um wide, since the kit's rule deck allows M9 no
+wider than 2 um) meet the two M8 straps of the bump's rail.
 
 The drops of the two levels add, and the 3% limit is shared out between them.
 Static drop is linear in the load current. A limit at 1.25 times the peak-load

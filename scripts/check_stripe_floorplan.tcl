@@ -152,8 +152,8 @@ foreach net [$block getNets] {
 check {![llength $foreign]} "no signal wire above M7 [lrange $foreign 0 4]"
 
 # Bumps: VDD at the bump 25 um in from the lower-left corner, every 16 um
-# landing inside the die, an M9 square of its own rail with no other M9
-# shape under it, cut down onto at least two M8 straps of its rail
+# landing inside the die, M9 strips of its own rail alone that span the
+# landing from edge to edge, cut down onto at least two M8 straps of its rail
 set landings {}
 set m9_straps {}
 set cuts {}
@@ -167,7 +167,7 @@ foreach rail {VDD VSS} {
       }
       if {[[$box getTechLayer] getName] ne "M9"} continue
       set shape [list $rail [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[$box getDX] == 16 * $dbu && [$box getDY] == 16 * $dbu} {
+      if {[$box getDY] == 16 * $dbu} {
         lappend landings $shape
       } else {
         lappend m9_straps $shape
@@ -190,11 +190,21 @@ for {set column 0} {25 + 50 * $column - 8 < [um [$die xMax]]} {incr column} {
       continue
     }
     set own 0
+    set west ""
+    set east ""
     foreach landing $landings {
-      lassign $landing landing_rail llx lly
-      if {$llx == $x - $half && $lly == $y - $half} {
-        if {$landing_rail eq $rail} { incr own } else { lappend wrong "$rail landing at [um $x] [um $y] is on $landing_rail" }
+      lassign $landing landing_rail llx lly urx ury
+      if {$lly != $y - $half || $llx < $x - $half || $urx > $x + $half} continue
+      if {$landing_rail ne $rail} {
+        lappend wrong "$rail landing at [um $x] [um $y] has a $landing_rail strip"
+        continue
       }
+      incr own
+      if {$west eq "" || $llx < $west} { set west $llx }
+      if {$east eq "" || $urx > $east} { set east $urx }
+    }
+    if {$own > 0 && ($west != $x - $half || $east != $x + $half)} {
+      lappend wrong "$rail landing at [um $x] [um $y] spans [um $west] to [um $east]"
     }
     foreach strap $m9_straps {
       lassign $strap strap_rail llx lly urx ury
@@ -207,8 +217,8 @@ for {set column 0} {25 + 50 * $column - 8 < [um [$die xMax]]} {incr column} {
       lassign $cut cut_x cut_y
       if {abs($cut_x - $x) < $half && abs($cut_y - $y) < $half} { incr fed }
     }
-    if {$own != 1 || $fed < 2} {
-      lappend wrong "$rail bump at [um $x] [um $y]: $own landings of its rail, $fed cuts"
+    if {$own < 2 || $fed < 2} {
+      lappend wrong "$rail bump at [um $x] [um $y]: $own landing strips of its rail, $fed cuts"
     }
     incr bumps
   }

@@ -23,6 +23,21 @@ step() {
     fi
 }
 
+# run one step only when the step that it needs has passed
+# A skipped step counts as failed. The sign-off command's --record on a
+# missing database would also strip that level's rows from runs/signoff.csv.
+step_after() {
+    local needed=$1
+    local name=$2
+    shift 2
+    if [ "$(cat "$out/$needed.result" 2>/dev/null)" = pass ]; then
+        step "$name" "$@"
+    else
+        echo "signoff: $name SKIPPED, since $needed did not pass"
+        echo fail > "$out/$name.result"
+    fi
+}
+
 # Every make below is given the tile's routing thread count, because a
 # stage's stamp holds its thread count: a later make with the default
 # count would take the tile's routing for changed and route it again.
@@ -36,31 +51,31 @@ step tile-build make tile-final tile-pictures $tile_cores
 # build on the tile's views. The stripe routes on 12 threads, so the
 # tile's checks get 4 of the machine's 15 cores.
 {
-    step tile-signoff signoff run -j 4 --record signoff/tile.toml
-    step own-scan-tile make own-scan-tile $tile_cores
-    step own-xcheck-tile make own-xcheck-tile $tile_cores
+    step_after tile-build tile-signoff signoff run -j 4 --record signoff/tile.toml
+    step_after tile-build own-scan-tile make own-scan-tile $tile_cores
+    step_after tile-build own-xcheck-tile make own-xcheck-tile $tile_cores
 } &
 tile_checks=$!
-step stripe-build make stripe-final stripe-gds stripe-pictures $tile_cores
+step_after tile-build stripe-build make stripe-final stripe-gds stripe-pictures $tile_cores
 wait "$tile_checks"
 
 # Run the stripe's sign-off beside its own simulations and flat timing,
 # which need only the final databases. IR, its maps and the other reports
 # read the sign-off run's results, so they follow it.
 {
-    step own-scan-stripe make own-scan-stripe $tile_cores
-    step own-xcheck-stripe make own-xcheck-stripe $tile_cores
-    step own-flat-timing make own-flat-timing $tile_cores
+    step_after stripe-build own-scan-stripe make own-scan-stripe $tile_cores
+    step_after stripe-build own-xcheck-stripe make own-xcheck-stripe $tile_cores
+    step_after stripe-build own-flat-timing make own-flat-timing $tile_cores
 } &
 stripe_checks=$!
-step stripe-signoff signoff run -j 12 --record signoff/stripe.toml
+step_after stripe-build stripe-signoff signoff run -j 12 --record signoff/stripe.toml
 wait "$stripe_checks"
-step own-reports make -k own-slvt own-outline own-channels own-ir own-ir-maps $tile_cores
-step handoff make handoff $tile_cores
+step_after stripe-build own-reports make -k own-slvt own-outline own-channels own-ir own-ir-maps $tile_cores
+step_after stripe-build handoff make handoff $tile_cores
 
 # verdicts
 for level in tile stripe; do
-    grep -h "^SIGNOFF" "$out/$level-signoff.log" | sed "s/^/signoff: $level: /"
+    grep -hs "^SIGNOFF" "$out/$level-signoff.log" | sed "s/^/signoff: $level: /"
 done
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "signoff: $failed steps failed"

@@ -1,9 +1,9 @@
 # Stripe supply feed points under the bumps
 
 # A bump stands at (25 + 50 i, 25 + 50 j) um and feeds VDD where i + j is
-# even, VSS elsewhere. Its current enters the 16 um M9 landing and leaves
-# through the landing's cuts down to the M8 straps of its rail, so each cut
-# under the landing gets a feed point on M9.
+# even, VSS elsewhere. Its current enters the strips of its 16 um M9
+# landing and leaves through their cuts down to the M8 straps of its rail,
+# so each cut under the landing gets a feed point on M9.
 set bump_origin 25.0
 set bump_pitch 50.0
 set landing 16.0
@@ -28,7 +28,7 @@ foreach rail {VDD VSS} {
         if {[[$via getTopLayer] getName] ne "M9"} continue
         lassign [$box getViaXY] x y
         dict lappend cuts $rail [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      } elseif {[[$box getTechLayer] getName] eq "M9" && [$box getDX] == [$box getDY]} {
+      } elseif {[[$box getTechLayer] getName] eq "M9" && abs([$box getDY] - $landing * $dbu) < 1} {
         dict lappend landings $rail [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
           [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
@@ -47,13 +47,13 @@ for {set i 0} {$bump_origin + $i * $bump_pitch + $landing / 2 <= $die_width} {in
     set found 0
     foreach box [dict get $landings $rail] {
       lassign $box low bottom high top
-      if {abs($low - ($x - $landing / 2)) < 1e-3 && abs($bottom - ($y - $landing / 2)) < 1e-3
-          && abs($high - $low - $landing) < 1e-3} {
-        set found 1
+      if {$low >= $x - $landing / 2 - 1e-3 && $high <= $x + $landing / 2 + 1e-3
+          && abs($bottom - ($y - $landing / 2)) < 1e-3} {
+        incr found
       }
     }
-    if {!$found} {
-      error "bump-sources: no $rail landing at $x $y"
+    if {$found == 0} {
+      error "bump-sources: no $rail landing strips at $x $y"
     }
     set fed 0
     foreach cut [dict get $cuts $rail] {

@@ -89,9 +89,11 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # Bump landings
-# Each landing inside the die is an M9 square of its rail, cut down onto
-# the M8 straps of that rail beneath it with the cut of the M9 straps' own
-# crossings, repeated along the strap.
+# A landing is drawn as six 1.6 um M9 strips at a 2.88 um pitch across its
+# 16 um square, because the kit's rule deck allows M9 no wider than 2 um
+# (M9.W.5). The gaps of 1.28 um keep the 1 um spacing of wide M9. Each
+# strip is cut down onto every M8 strap of its rail beneath it with the cut
+# of the M9 straps' own crossings.
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 set cut ""
@@ -104,8 +106,15 @@ foreach via [$block getVias] {
 if {$cut eq ""} {
   error "stripe: pdngen made no M8 to M9 cut to repeat under the landings"
 }
+set strip_width 1.6
+set strip_pitch 2.88
+set strip_offsets {}
+for {set strip 0} {$strip < 6} {incr strip} {
+  lappend strip_offsets [expr {($strip - 2.5) * $strip_pitch}]
+}
 set die [$block getDieArea]
 set half [expr {round($landing / 2.0 * $dbu)}]
+set strip_half [expr {round($strip_width / 2.0 * $dbu)}]
 set counts {VDD 0 VSS 0}
 for {set i 0} {$bump_origin + $i * $bump_pitch + $landing / 2.0 <= [$die xMax] / double($dbu)} {incr i} {
   for {set j 0} {$bump_origin + $j * $bump_pitch + $landing / 2.0 <= [$die yMax] / double($dbu)} {incr j} {
@@ -114,22 +123,29 @@ for {set i 0} {$bump_origin + $i * $bump_pitch + $landing / 2.0 <= [$die xMax] /
     set wire [lindex [$net getSWires] 0]
     set x [expr {round(($bump_origin + $i * $bump_pitch) * $dbu)}]
     set y [expr {round(($bump_origin + $j * $bump_pitch) * $dbu)}]
-    odb::dbSBox_create $wire $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
-    set straps 0
+
+    # Find the M8 straps of the rail under the landing
+    set centres {}
     foreach strap_wire [$net getSWires] {
       foreach box [$strap_wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $m8} continue
         if {[$box yMin] < $y - $half || [$box yMax] > $y + $half} continue
         if {[$box xMin] > $x - $half || [$box xMax] < $x + $half} continue
-        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        for {set step -7} {$step <= 7} {incr step 2} {
-          odb::dbSBox_create $wire $cut [expr {$x + $step * $dbu}] $centre STRIPE
-        }
-        incr straps
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
-    if {$straps < 2} {
-      error "stripe: the $rail landing at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um meets $straps M8 straps of its rail"
+    if {[llength $centres] < 2} {
+      error "stripe: the $rail landing at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um meets [llength $centres] M8 straps of its rail"
+    }
+
+    # Draw the strips and cut each onto those straps
+    foreach offset $strip_offsets {
+      set strip_x [expr {$x + round($offset * $dbu)}]
+      odb::dbSBox_create $wire $m9 [expr {$strip_x - $strip_half}] [expr {$y - $half}] \
+        [expr {$strip_x + $strip_half}] [expr {$y + $half}] STRIPE
+      foreach centre $centres {
+        odb::dbSBox_create $wire $cut $strip_x $centre STRIPE
+      }
     }
     dict incr counts $rail
   }

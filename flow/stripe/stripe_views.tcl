@@ -96,18 +96,18 @@ proc microns {value} {
 # The grid's own supply pins are stubs where its M7, M8 and M9 straps
 # meet the die edge. The package reaches the stripe only through the
 # bumps, so each rail's pins are replaced, in this session only, by the
-# 16 um M9 landings of its bumps. A bump stands at (25 + 50 i, 25 + 50 j)
-# um and is VDD where i + j is even.
+# 16 um M9 landings of its bumps, each one pin of six strips. A bump stands
+# at (25 + 50 i, 25 + 50 j) um and is VDD where i + j is even.
 set bump_origin 25.0
 set bump_pitch 50.0
 set landing 16.0
 set m9 [$tech findLayer M9]
-set squares [dict create VDD {} VSS {}]
+set strips [dict create VDD {} VSS {}]
 foreach rail {VDD VSS} {
   foreach wire [[$block findNet $rail] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDX] != [$box getDY]} continue
-      dict lappend squares $rail [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDY] != round($landing * $dbu)} continue
+      dict lappend strips $rail [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
@@ -123,18 +123,17 @@ for {set i 0} {($bump_origin + $i * $bump_pitch + $landing / 2) * $dbu <= $width
     set rail [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set x [expr {round(($bump_origin + $i * $bump_pitch) * $dbu)}]
     set y [expr {round(($bump_origin + $j * $bump_pitch) * $dbu)}]
-    set bterm [$block findBTerm $rail]
+    set bpin [odb::dbBPin_create [$block findBTerm $rail]]
     set found 0
-    foreach square [dict get $squares $rail] {
-      lassign $square llx lly urx ury
-      if {$llx != $x - $half || $lly != $y - $half || $urx != $x + $half || $ury != $y + $half} continue
-      set bpin [odb::dbBPin_create $bterm]
+    foreach strip [dict get $strips $rail] {
+      lassign $strip llx lly urx ury
+      if {$llx < $x - $half || $urx > $x + $half || $lly != $y - $half || $ury != $y + $half} continue
       odb::dbBox_create $bpin $m9 $llx $lly $urx $ury
-      $bpin setPlacementStatus FIRM
       incr found
     }
-    if {$found != 1} {
-      error "stripe-views: the $rail bump at [microns $x] [microns $y] has $found landings of its rail"
+    $bpin setPlacementStatus FIRM
+    if {$found == 0} {
+      error "stripe-views: the $rail bump at [microns $x] [microns $y] has no landing strips of its rail"
     }
     dict incr landings $rail
   }
