@@ -206,12 +206,15 @@ to DR-14.
        over it, and the die holds that column's whole landing.
      - the stripe floorplan check in CI (every landing inside the die, a bump
        column over the spine head), the stripe's IR map at peak load
+       (run 026)
    * - DR-14
      - low
      - M9 and M8 straps of both rails under every bump would join a VDD and a
        VSS landing of one column in the checkerboard.
      - M9 straps run only between the bump columns. M8 straps of both rails
-       run under each bump row, and each landing is cut down onto those of
-       its own rail alone.
+       run under each bump row, and each landing, drawn as six 1.6 um M9
+       strips within M9's 2 um maximum width, is cut down onto those of its
+       own rail alone.
      - the stripe floorplan check in CI (no M9 strap under a landing, each
-       landing cut down to its rail), the stripe's grid and lvs checks
+       landing's strips cut down to its rail), the stripe's grid, lvs and
+       drc checks (run 026)

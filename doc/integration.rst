@@ -10,12 +10,9 @@ edge, and its supply through the package bumps that land on its top metal.
 The :doc:`specification` describes the design, and the :doc:`interface` gives
 the behaviour at each port.
 
-The outline, pins and bumps below are those of the stripe on the
-near-square tile, built by ``make signoff`` of commit b721766 (run 024).
-That stripe is not yet signed off, and the figures of timing, IR drop,
-scan chains and the hand-off views still come from run 016's stripe on the
-earlier tile (commit 3f6d1ca) and from run 021, which wrote its views,
-unless they name another run.
+Every figure below comes from the release build, ``make signoff`` of
+commit 61578b9 from a clean checkout (run 026), which ended ``SIGNOFF PASS``
+at the tile and at the stripe, unless it names another run.
 
 Outline and pins
 ----------------
@@ -159,22 +156,23 @@ load.
    * - tile
      - 0.75%
      - 0.6%
-     - 0.42% and 0.42% (run 015)
+     - 0.456% and 0.423%
    * - stripe
      - 2.25%
      - 1.8%
-     - 1.47% and 1.70% (run 016)
+     - 1.711% and 1.705%
    * - sum at 1.25 times
      - 3%
      -
-     - 2.37% and 2.65% (run 016, ``make own-ir``)
+     - 2.71% and 2.66% (``make own-ir``)
 
-The stripe's analysis carries all eight tiles' currents, 166.4 mW at TT on
-the ``test=workload`` run (run 016), 150.2 mW of it in the tiles. It is fed
-at ideal sources on the M9 straps under each landing, so the bumps, the
-package and anything of the die above the landings are outside it. The whole 3% is given to the two levels,
-so no share is reserved for the die above. At the measured drops 0.63% of VDD
-and 0.35% of VSS remain below the limit at 1.25 times, and that is the most
+The stripe's analysis carries all eight tiles' currents, 161.7 mW at TT on
+the ``test=workload`` run, 150.0 mW of it in the tiles. It is fed at ideal
+sources at the 12 cuts under each landing, where its strips meet the M8
+straps of its rail, so the bumps, the package and anything of the die above
+the landings are outside it. The whole 3% is given to the two levels, so no
+share is reserved for the die above. At the measured drops 0.29% of VDD and
+0.34% of VSS remain below the limit at 1.25 times, and that is the most
 that the chip may add on the same rail if it counts its own drop against the
 same 3%. The IR maps of both levels at peak load are handed off with the
 views.
@@ -198,30 +196,29 @@ that the registers on both sides of a tile edge see the clock together.
      - TT
      - FF
    * - ``core_clk``, mean at the stripe's registers
-     - 875.0
-     -
-     - 560.7
+     - 943.2
+     - 736.9
+     - 615.3
    * - ``core_clk``, stripe Liberty, least to greatest
-     - 547 to 934
-     - 434 to 726
-     - 367 to 604
+     - 648 to 976
+     - 516 to 762
+     - 438 to 635
    * - ``link_clk``, mean at the stripe's registers
-     - 149.7
-     -
-     - 86.3
+     - 150.3
+     - 109.5
+     - 86.9
    * - ``link_clk``, stripe Liberty, least to greatest
-     - 96 to 120
-     - 74 to 95
-     - 61 to 80
+     - 96 to 123
+     - 74 to 98
+     - 61 to 83
    * - ``core_clk`` inside a tile, tile Liberty
-     - 245.5 to 310.0
-     - 185.3 to 232.8
-     - 151.2 to 189.1
+     - 222.0 to 283.8
+     - 168.4 to 212.0
+     - 138.0 to 171.3
 
-The means come from the stripe's final timing report of run 016 in mode
-``func``, which times SS and FF only. The ranges are the clock tree path arcs
-(rising edge) of the Liberty views that run 021 wrote from run 016's stripe
-and run 015's tile. Time the stripe at chip level with its Liberty view,
+The means are the sign-off's clock arrival figures in mode ``func``. The
+ranges are the clock tree path arcs (rising edge) of the Liberty views that
+``make handoff`` wrote. Time the stripe at chip level with its Liberty view,
 whose arcs count from the clock pin, and use the means only to align the
 clocks of the blocks that drive its ports.
 
@@ -285,8 +282,7 @@ ports are asynchronous and bounded to 1.0 ns without a hold check. The
 Liberty views give what these budgets mean at the clock pin at each corner.
 A setup or hold figure is the constraint against the clock edge at the
 stripe's clock pin, and a negative setup means that the data may arrive after
-that edge. Clock-to-output is given at an 11.5 fF load. The figures are
-those of the views of run 021.
+that edge. Clock-to-output is given at an 11.5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -297,37 +293,37 @@ those of the views of run 021.
      - TT
      - FF
    * - ``px_hit``, ``px_phase``: setup, hold
-     - -731 to -639, 680 to 762
-     - -585 to -520, 546 to 613
-     - -498 to -446, 465 to 523
+     - -774 to -710, 749 to 808
+     - -624 to -583, 613 to 649
+     - -533 to -504, 526 to 555
    * - ``tb_shot``, ``tb_frame``: setup, hold
-     - -710 to -700, 740 to 747
-     - -566 to -562, 586 to 595
-     - -480 to -475, 494 to 506
+     - -770 to -764, 803 to 809
+     - -622 to -617, 643 to 652
+     - -531 to -527, 547 to 557
    * - ``dlink_valid``, ``dlink_data``: setup, hold
-     - -21 to 271, 11 to 61
-     - -25 to 171, 19 to 55
-     - -27 to 124, 24 to 52
+     - -24 to 313, 6 to 63
+     - -28 to 200, 13 to 57
+     - -30 to 144, 19 to 55
    * - ``olink_ready``: setup, hold
-     - 346 to 351, -9 to 7
-     - 260 to 273, 6 to 16
-     - 216 to 237, 13 to 22
+     - 356 to 365, -11 to 5
+     - 227 to 247, 5 to 14
+     - 164 to 183, 13 to 22
    * - ``olink_valid``, ``olink_data``: clock to output
-     - 243 to 324
-     - 175 to 226
-     - 135 to 170
+     - 245 to 336
+     - 176 to 236
+     - 136 to 177
    * - ``dlink_ready``: clock to output
-     - 281 to 288
-     - 202 to 205
-     - 156 to 158
+     - 273 to 281
+     - 196 to 199
+     - 152 to 154
    * - ``scan_en``: setup
-     - 1,541 to 3,851
-     - 1,068 to 2,677
-     - 805 to 2,118
+     - 1,261 to 4,520
+     - 896 to 3,097
+     - 681 to 2,420
 
 ``scan_en`` and ``test_mode`` are constant in each mode, and ``scan_en``,
-which reaches every scan flip-flop and clock gate, needs up to 3.9 ns of
-setup at SS. Change them only while the clocks are stopped, or at least 4 ns
+which reaches every scan flip-flop and clock gate, needs up to 4.6 ns of
+setup at SS. Change them only while the clocks are stopped, or at least 5 ns
 before the next clock edge.
 
 The tile's own budgets split each boundary path between the levels. They
@@ -426,8 +422,9 @@ Scan access
 -----------
 
 Full scan uses the kit's SDFH flip-flops, and every chain stays in one clock
-domain. The lengths below are those of the stripe's stitch in run 016, on
-tiles whose chains 0 to 6 hold 852 flip-flops and chain 7 holds 853.
+domain. The tiles' chains 0 to 6 hold 852 flip-flops and chain 7 holds 853.
+``make own-scan`` shifted every chain of both levels and measured these
+lengths.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +516,7 @@ from the final databases of one build, collects the views of both levels in
 level's netlist in a fresh session. A view that does not load, or lacks a
 pin for a port of the netlist, fails the target. The abstract is read with the
 kit's technology and cell LEFs, and each Liberty view with the kit's
-libraries of its own corner. The sizes below are those of run 021.
+libraries of its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -532,15 +529,15 @@ libraries of its own corner. The sizes below are those of run 021.
      - 77 MB
      - tile layout with the kit's cells
    * - ``stripe/tdcr_stripe.gds``
-     - 169 MB
+     - 176 MB
      - stripe layout, with the eight tiles and the kit's cells
    * - ``tile/tdcr_tile.lef``
-     - 118 kB
+     - 117 kB
      - tile abstract: M1 to M4 obstructed over the tile, M5 except the pin
        access at the north and south edges, M6 except the supply straps and
        the 24 bands reserved for the stripe (33.3% of the M6 tracks)
    * - ``stripe/tdcr_stripe.lef``
-     - 686 kB
+     - 694 kB
      - stripe abstract: every occupied layer (M1 to M9 and the threshold
        implants) obstructed over the die, signal pins on the north and east
        edges, supply pins at the bump landings
@@ -549,21 +546,21 @@ libraries of its own corner. The sizes below are those of run 021.
      - timing models at SS (0.63 V, 100 C), TT and FF, one corner per
        session, from the extracted routes
    * - ``*/tdcr_*.v``
-     - 15 MB (tile), 5.8 MB (stripe)
+     - 15 MB (tile), 4.7 MB (stripe)
      - final netlist without taps and fill
    * - ``*/tdcr_*_lvs.v``
-     - 20 MB (tile), 48 MB (stripe)
+     - 20 MB (tile), 56 MB (stripe)
      - netlist with taps and fill and the supply pins, for LVS at chip level.
        The kit has no end cap cells.
    * - ``*/tdcr_*_rc_typical.spef``
-     - 85 MB (tile), 61 MB (stripe)
+     - 84 MB (tile), 60 MB (stripe)
      - parasitics of the routes
    * - ``*/*_func.sdc``, ``*_shift.sdc``
      - 2 to 6 kB
      - constraints by mode, the committed files
    * - ``tile_VDD.png``, ``tile_VSS.png``, ``stripe_VDD.png``,
        ``stripe_VSS.png``
-     - 30 to 56 kB
+     - 26 to 60 kB
      - IR maps at peak load
 
 The kit has one set of extraction rules, so there is one RC corner, called
@@ -574,7 +571,7 @@ view written with several corners loaded takes the slow clock-to-output and
 hides hold misses at the next level. The views leave out driving cells and
 loads: the constraints that write them set the clocks alone, because a
 driving cell on a clock port would be counted into every arc. A Liberty
-view's ``area`` is the sum of its cells' areas (54,364 um2 for the stripe),
+view's ``area`` is the sum of its cells' areas (54,171 um2 for the stripe),
 not the die area, which the abstract gives.
 
 The views were written by OpenROAD 26Q2 (its ``write_abstract_lef`` and
@@ -583,24 +580,23 @@ OpenSTA's ``write_timing_model``), read back by OpenROAD 26Q2 and OpenSTA
 OpenROAD-flow-scripts: technology LEF release 201209, cell LEFs and GDS
 release 220121a, and NLDM libraries of releases 211120 to 220123.
 
-What is not signed off
+Limits of the sign-off
 ----------------------
 
-* The stripe has no sign-off verdict. Its sign-off run of run 016 passed
-  every check of the design and ended open on the n-well item of LVS, which
-  stands in ``signoff/pending`` as a fault of the check, and ``make signoff``
-  of the current flow has not yet reached the stripe's sign-off.
-* The 16 um M9 landings described under Bumps and supply pins break M9's
-  maximum width of 2 um (run 025), so each landing will be drawn as M9
-  strips, and the abstract's supply pins will change with it.
-* The timing, IR and view figures above are those of run 016's stripe on
-  the earlier tile. The stripe on the near-square tile (run 024) has not
-  passed its routed ECO, and no hand-off views have been written from it.
+Both levels are signed off. These parts of the design lie outside the
+sign-off or rest on a sample:
+
+* The sign-off's DRC deck ran on 278 of the stripe's 1,386 windows, drawn by
+  the command. The M8, M9, V8 and V9 rules of the kit's deck were also run
+  on the whole GDS of run 024's stripe with the landings of run 026 drawn in,
+  with no marker (60 markers of M9.W.5 with the earlier square landings).
 * The chip-level use of the views has not been exercised beyond run 021. There
   the stripe's abstract was placed in an empty die and 32 of its edge pins
   routed without violations, and the LVS netlists were written but not
   compared against the GDS.
-* The TT views and the clock figures at TT are not covered by the sign-off,
-  which times SS and FF.
+* The TT views and the clock figures at TT are not covered by the timing
+  sign-off, which times SS and FF.
 * The drop in the bumps, the package and the die above the landings is not
   analysed.
+* Hold at FF keeps 2.1 ps at the stripe (``u_decoder/cfg_data[28]`` to the
+  fan-out stage of pair 3) and 5.6 ps in the tile.

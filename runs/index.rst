@@ -340,6 +340,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - stripe 7 shorts after the ECO
      - same databases as run 024 up to the ECO
+   * - `026_release_signoff_pass <026_release_signoff_pass.rst>`__, make signoff of 61578b9 from a clean checkout
+     - 61578b9
+     - tile and stripe
+     - sign-off, own checks and hand-off views; ``SIGNOFF PASS`` at both levels
+     - tile +12.0, stripe +66.9
+     - 0.0
+     - tile +5.6 FF, stripe +2.1 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the
