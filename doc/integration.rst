@@ -10,8 +10,8 @@ edge, and its supply through the package bumps that land on its top metal.
 The :doc:`specification` describes the design, and the :doc:`interface` gives
 the behaviour at each port.
 
-Every figure below comes from the release build, ``make signoff`` of
-commit 61578b9 from a clean checkout (run 026), which ended ``SIGNOFF PASS``
+Every figure below comes from the release 1.0.1 build, ``make signoff`` of
+commit e2c5997 from a clean checkout (run 032), which ended ``SIGNOFF PASS``
 at the tile and at the stripe, unless it names another run.
 
 Outline and pins
@@ -156,23 +156,23 @@ load.
    * - tile
      - 0.75%
      - 0.6%
-     - 0.456% and 0.423%
+     - 0.448% and 0.431%
    * - stripe
      - 2.25%
      - 1.8%
-     - 1.711% and 1.705%
+     - 1.717% and 1.708%
    * - sum at 1.25 times
      - 3%
      -
-     - 2.71% and 2.66% (``make own-ir``)
+     - 2.71% and 2.67% (``make own-ir``)
 
-The stripe's analysis carries all eight tiles' currents, 161.7 mW at TT on
-the ``test=workload`` run, 150.0 mW of it in the tiles. It is fed at ideal
+The stripe's analysis carries all eight tiles' currents, 162.1 mW at TT on
+the ``test=workload`` run, 150.3 mW of it in the tiles. It is fed at ideal
 sources at the 12 cuts under each landing, where its strips meet the M8
 straps of its rail, so the bumps, the package and anything of the die above
 the landings are outside it. The whole 3% is given to the two levels, so no
 share is reserved for the die above. At the measured drops 0.29% of VDD and
-0.34% of VSS remain below the limit at 1.25 times, and that is the most
+0.33% of VSS remain below the limit at 1.25 times, and that is the most
 that the chip may add on the same rail if it counts its own drop against the
 same 3%. The IR maps of both levels at peak load are handed off with the
 views.
@@ -196,25 +196,25 @@ that the registers on both sides of a tile edge see the clock together.
      - TT
      - FF
    * - ``core_clk``, mean at the stripe's registers
-     - 943.2
-     - 736.9
-     - 615.3
+     - 949.7
+     - 738.8
+     - 614.8
    * - ``core_clk``, stripe Liberty, least to greatest
-     - 648 to 976
-     - 516 to 762
-     - 438 to 635
+     - 630 to 960
+     - 502 to 748
+     - 425 to 623
    * - ``link_clk``, mean at the stripe's registers
-     - 150.3
-     - 109.5
-     - 86.9
+     - 149.9
+     - 109.1
+     - 86.5
    * - ``link_clk``, stripe Liberty, least to greatest
-     - 96 to 123
-     - 74 to 98
-     - 61 to 83
+     - 96 to 121
+     - 73 to 96
+     - 60 to 81
    * - ``core_clk`` inside a tile, tile Liberty
-     - 222.0 to 283.8
-     - 168.4 to 212.0
-     - 138.0 to 171.3
+     - 220.1 to 281.0
+     - 167.7 to 210.1
+     - 138.3 to 169.6
 
 The means are the sign-off's clock arrival figures in mode ``func``. The
 ranges are the clock tree path arcs (rising edge) of the Liberty views that
@@ -295,33 +295,33 @@ that edge. Clock-to-output is given at an 11.5 fF load.
      - TT
      - FF
    * - ``px_hit``, ``px_phase``: setup, hold
-     - -774 to -710, 749 to 808
-     - -624 to -583, 613 to 649
-     - -533 to -504, 526 to 555
+     - -764 to -682, 721 to 798
+     - -617 to -562, 592 to 643
+     - -528 to -487, 510 to 550
    * - ``tb_shot``, ``tb_frame``: setup, hold
-     - -770 to -764, 803 to 809
-     - -622 to -617, 643 to 652
-     - -531 to -527, 547 to 557
+     - -788 to -783, 821 to 827
+     - -631 to -627, 652 to 661
+     - -535 to -531, 552 to 562
    * - ``dlink_valid``, ``dlink_data``: setup, hold
-     - -24 to 313, 6 to 63
-     - -28 to 200, 13 to 57
-     - -30 to 144, 19 to 55
+     - -25 to 332, 0 to 60
+     - -29 to 230, 9 to 54
+     - -30 to 177, 16 to 52
    * - ``olink_ready``: setup, hold
-     - 356 to 365, -11 to 5
-     - 227 to 247, 5 to 14
-     - 164 to 183, 13 to 22
+     - 375 to 380, -8 to 7
+     - 234 to 250, 7 to 17
+     - 158 to 184, 14 to 23
    * - ``olink_valid``, ``olink_data``: clock to output
-     - 245 to 336
-     - 176 to 236
-     - 136 to 177
+     - 248 to 346
+     - 178 to 242
+     - 138 to 182
    * - ``dlink_ready``: clock to output
-     - 273 to 281
-     - 196 to 199
-     - 152 to 154
+     - 270 to 278
+     - 195 to 198
+     - 151 to 152
    * - ``scan_en``: setup
-     - 1,261 to 4,520
-     - 896 to 3,097
-     - 681 to 2,420
+     - 1,164 to 4,502
+     - 812 to 3,087
+     - 600 to 2,432
 
 ``scan_en`` and ``test_mode`` are constant in each mode, and ``scan_en``,
 which reaches every scan flip-flop and clock gate, needs up to 4.6 ns of
@@ -443,8 +443,8 @@ lengths.
      - 7,342 to 7,345
    * - 7
      - ``core_clk``
-     - 528 spine core registers, then chain 7 of tiles 0 to 7
-     - 7,352
+     - 527 spine core registers, then chain 7 of tiles 0 to 7
+     - 7,351
    * - 8
      - ``link_clk``
      - the link-domain registers of the spine head
@@ -457,7 +457,7 @@ To shift:
    synchronisers pass their ports straight through.
 #. Hold ``core_rst_n`` and ``link_rst_n`` high.
 #. Run both clocks at 10 ns and shift for as many cycles as the longest
-   chain, 7,352, applying a bit to each ``scan_in`` and reading each
+   chain, 7,351, applying a bit to each ``scan_in`` and reading each
    ``scan_out`` at every edge.
 #. Stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both
    domains before you return to functional operation, because the shifted
@@ -549,7 +549,7 @@ those arcs. A line of a view that the check cannot parse fails the target.
      - 117 kB
      - tile abstract: M1 to M4 obstructed over the tile, M5 except the pin
        access at the north and south edges, M6 except the supply straps and
-       the 24 bands reserved for the stripe (33.3% of the M6 tracks)
+       the 20 bands reserved for the stripe (560 of 1,679 M6 tracks, 33.4%)
    * - ``stripe/tdcr_stripe.lef``
      - 694 kB
      - stripe abstract: every occupied layer (M1 to M9 and the threshold
@@ -575,7 +575,7 @@ those arcs. A line of a view that the check cannot parse fails the target.
        ``typical``, ``fast``), with the port delays as numbers
    * - ``tile_VDD.png``, ``tile_VSS.png``, ``stripe_VDD.png``,
        ``stripe_VSS.png``
-     - 26 to 60 kB
+     - 26 to 59 kB
      - IR maps at peak load
 
 The kit has one set of extraction rules, so there is one RC corner, called
@@ -586,7 +586,7 @@ view written with several corners loaded takes the slow clock-to-output and
 hides hold misses at the next level. The views leave out driving cells and
 loads: the constraints that write them set the clocks alone, because a
 driving cell on a clock port would be counted into every arc. A Liberty
-view's ``area`` is the sum of its cells' areas (54,171 um2 for the stripe),
+view's ``area`` is the sum of its cells' areas (54,197 um2 for the stripe),
 not the die area, which the abstract gives.
 
 Each hand-off SDC is written in an OpenROAD session of its own with the
@@ -636,68 +636,68 @@ this behaviour, to time ``shift``. ``func`` is not affected.
    * - tile
      - ``func``
      - SS
-     - 11.974, 11.974
-     - 12.550, 12.551
+     - 5.641, 5.641
+     - 18.994, 18.994
    * - tile
      - ``func``
      - TT
-     - 252.617, 252.617
-     - 11.360, 11.360
+     - 239.715, 239.715
+     - 9.372, 9.372
    * - tile
      - ``func``
      - FF
-     - 358.032, 358.033
-     - 5.645, 5.645
+     - 346.621, 346.621
+     - 4.824, 4.824
    * - tile
      - ``shift``
      - SS
-     - 6,716.547, 6,716.546
-     - 12.550, 12.551
+     - 6,720.455, 6,720.454
+     - 18.994, 18.994
    * - tile
      - ``shift``
      - TT
-     - 6,793.073, 6,793.073
-     - 11.360, 11.360
+     - 6,795.629, 6,795.629
+     - 9.372, 9.372
    * - tile
      - ``shift``
      - FF
-     - 6,835.896, 6,835.895
-     - 5.645, 5.645
+     - 6,837.383, 6,837.383
+     - 4.824, 4.824
    * - stripe
      - ``func``
      - SS
-     - 66.894, 66.894
-     - 21.846, 21.846
+     - 66.312, 66.312
+     - 30.409, 30.409
    * - stripe
      - ``func``
      - TT
-     - 267.003, 267.002
-     - 12.038, 12.038
+     - 273.993, 273.993
+     - 19.217, 19.217
    * - stripe
      - ``func``
      - FF
-     - 310.719, 310.719
-     - 2.090, 2.090
+     - 316.772, 316.772
+     - 10.356, 10.356
    * - stripe
      - ``shift``
      - SS
-     - 770.482, 770.482
-     - 21.846, 21.846
+     - 770.143, 770.143
+     - 30.409, 30.409
    * - stripe
      - ``shift``
      - TT
-     - 845.148, 845.148
-     - 12.038, 12.038
+     - 844.961, 844.961
+     - 19.217, 19.217
    * - stripe
      - ``shift``
      - FF
-     - 885.321, 885.321
-     - 2.090, 2.090
+     - 884.829, 884.829
+     - 10.356, 10.356
 
-The hand-off SDCs were added after run 026. The figures above come from
-their scripts run on the final netlists and SPEF of run 026 outside ``make
-signoff``, and the committed SDC's figures equal the sign-off's timing
-figures of that run at every level, mode and corner.
+``make handoff`` of run 032 wrote the hand-off SDCs and read them back,
+and the figures above come from that read-back. The committed SDC's figures
+equal the sign-off's timing figures of that run at every level, mode and
+corner.
 
 The views were written by OpenROAD 26Q2 (its ``write_abstract_lef`` and
 OpenSTA's ``write_timing_model``), read back by OpenROAD 26Q2 and OpenSTA
@@ -723,5 +723,7 @@ sign-off or rest on a sample:
   sign-off, which times SS and FF.
 * The drop in the bumps, the package and the die above the landings is not
   analysed.
-* Hold at FF keeps 2.1 ps at the stripe (``u_decoder/cfg_data[28]`` to the
-  fan-out stage of pair 3) and 5.6 ps in the tile.
+* Hold at FF keeps 10.4 ps at the stripe, on a scan hop from
+  ``core_reset_tile_n[5]`` to the scan input of
+  ``g_relay[3].g_station[1].u_station/skid_data[7]``, and 4.8 ps in the tile,
+  on a scan hop from ``u_crossbar/word_p1[32]`` to ``u_crossbar/word_p2[35]``.

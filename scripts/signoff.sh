@@ -39,7 +39,8 @@ step_after() {
 }
 
 # tile to GDS
-# Nothing else runs yet, so its detailed routing takes 14 threads.
+# Routing keeps the 12 threads of the tile's makefile, because the
+# router's result depends on its thread count.
 step tile-build make tile-final tile-pictures
 
 # Run the tile's sign-off and its own simulations beside the stripe's
