@@ -207,6 +207,20 @@ The IR maps are `ir_032_tile_VDD.png <ir_032_tile_VDD.png>`__,
 congestion `stripe_congestion_032.png <stripe_congestion_032.png>`__ and
 the routed tile `tile_routed_032.png <tile_routed_032.png>`__.
 
+Release runs
+------------
+
+``signoff run --release`` ran on this build's checkout with its own output
+folders after ``make signoff``, beside run 033:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stripe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing was open for either: signoff/pending is empty, and the record
+check compared the figures with runs/signoff.csv (19 and 20 items).
+
 What was not checked
 --------------------
 

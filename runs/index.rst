@@ -410,6 +410,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0 (tile, stripe)
      - tile 11,512.8 um2, stripe 132,048.6 um2
+   * - `033_release_101_repeat <033_release_101_repeat.rst>`__, make signoff of e2c5997 again from a clean checkout
+     - e2c5997
+     - tile and stripe
+     - sign-off, own checks and hand-off views; ``SIGNOFF PASS`` at both levels, same databases as run 032
+     - tile +5.6, stripe +66.3
+     - 0.0
+     - tile +4.8 FF, stripe +10.4 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the

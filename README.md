@@ -10,45 +10,54 @@ the tiles' events into a 128-bit output link on its own 625 MHz clock,
 distributes the time base, and decodes configuration packets from a 32-bit
 downstream link.
 
-![routed stripe](runs/stripe_routed_026.png)
+![routed stripe](runs/stripe_routed_032.png)
 
-The stripe of the release build (984.0 x 134.2 um) after detailed routing,
-north at the top, signal and clock wires only: the eight tiles in a row,
-the pixel band along the north edge, the spine below the tiles and the
-spine head at the east end. Its global routing congestion is in
-[runs/stripe_congestion_026.png](runs/stripe_congestion_026.png), and the
-routed tile in [runs/tile_routed_026.png](runs/tile_routed_026.png).
+The stripe of release 1.0.1 (984.0 x 134.2 um, run 032) after detailed
+routing, north at the top, signal and clock wires only: the eight tiles in
+a row, the pixel band along the north edge, the spine below the tiles and
+the spine head at the east end. Its global routing congestion is in
+[runs/stripe_congestion_032.png](runs/stripe_congestion_032.png), and the
+routed tile in [runs/tile_routed_032.png](runs/tile_routed_032.png).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 61578b9, signed off by `make signoff` from a clean
-checkout of that commit (run [026](runs/026_release_signoff_pass.rst), 2 h
-14 min on 15 cores):
+Release 1.0.1 is commit e2c5997. `make signoff` was run twice from a clean
+checkout of that commit, runs [032](runs/032_release_101_signoff.rst) (2 h
+54 min on 15 cores) and [033](runs/033_release_101_repeat.rst)
+(3 h 25 min, mostly beside run 032). Both ended
 
     SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS stripe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The project's own checks passed in the same run, and
-[runs/signoff.csv](runs/signoff.csv) was recorded by it. `signoff run
---release` on that build gave `SIGNOFF PASS tile: 28 passed` and `SIGNOFF PASS stripe: 30 passed`.
-`make handoff` in the same run wrote and read back every view of both
-levels (see [doc/integration.rst](doc/integration.rst)).
-[signoff/pending](signoff/pending) is empty. Figures in the table below are
-those of run 026 unless a row names another run.
+with every own check and `make handoff` passing. The two runs built the
+same databases and hand-off views byte for byte (the synthesised netlists,
+GDS and SPEF apart, which differ only in the clone's path and in time
+stamps) and gave the same figures, so the figures have no spread between
+builds at the flow's fixed thread counts.
+[runs/signoff.csv](runs/signoff.csv) was recorded by run 032, and the
+figures in the table below are run 032's unless a row names another run.
+`signoff run --release` on run 032's build gave `SIGNOFF PASS tile: 28
+passed` and `SIGNOFF PASS stripe: 30 passed`. `make handoff` in each run
+wrote and read back every view of both levels (see [doc/integration.rst](doc/integration.rst)).
+[signoff/pending](signoff/pending) is empty.
 
-Since release 1.0 the flow, the benches and the hand-off views have
-changed, and no `make signoff` of the current commit has been run yet, so
-release 1.0.1 is not made. The changes:
+The RTL is that of release 1.0. The changes:
 
-* The tile's builds are repeatable. Two tile builds of one commit gave
-  other tiles because `optimize_mirroring` visits nets in the order of their
-  memory addresses. The flow now mirrors cells in name order, and two tile
-  builds side by side under load gave identical databases (run
-  [027](runs/027_repeatable_tile.rst)). `make signoff` routes the tile on
-  the 12 threads that the tile's makefile sets.
+* The builds are repeatable. Release 1.0's tile came out differently from
+  one build to the next because `optimize_mirroring` visits nets in the
+  order of their memory addresses. The flow now mirrors cells in name
+  order (run [027](runs/027_repeatable_tile.rst)), and `make signoff`
+  routes the tile on the 12 threads that the tile's makefile sets. The
+  stripe needed no change for this.
+* The spine head's clock tap is balanced 10 ps later than the spine taps.
+  Extraction clocks the head's registers about 15 ps ahead of tap 7
+  against the estimate of global routing, which left release 1.0 with
+  2.1 ps of hold at FF between them and made three of four clean builds
+  need the routed ECO (run [030](runs/030_stripe_hold_hops.rst)). The
+  stripe now keeps 10.4 ps of hold at FF and needs no ECO.
 * The stripe's routed ECO routes only the changed nets, in a window,
   against the untouched wiring, and fails on any router marker there. On
-  run 024's routed stripe it ended with 0 markers in 2 minutes (run
+  run 024's routed stripe it ended with 0 markers (run
   [029](runs/029_routed_eco.rst)).
 * `make handoff` writes stand-alone SDCs for each level, mode and corner
   and reads them back without the sign-off installation, and the Liberty
@@ -57,19 +66,24 @@ release 1.0.1 is not made. The changes:
 * A bench run `test=scan_gate` watches every clock gate while `scan_en` or
   `test_mode` is high, and kills mutant 100 (run
   [028](runs/028_scan_gate_bench.rst)).
+* `make model` runs with rumur, as installed from its Debian package (run
+  [031](runs/031_models_rumur.rst)).
 
 What stays open or thin:
 
-* Hold at FF between the spine head and the spine taps. Extraction clocks
-  the head's registers about 15 ps ahead of tap 7 against the estimate of
-  global routing, and run 026 kept 2.1 ps of hold there (run
-  [030](runs/030_stripe_hold_hops.rst)). Margin for those paths at global
-  routing made the repair stop on buffers without a legal site. The clock
-  tree stage now brings the head's tap 10 ps later instead, which gave
-  10.4 ps of hold at FF in one trial build; no `make signoff` has run with
-  it.
-* The tile of the current flow closes at +5.6 ps setup at SS and +4.8 ps
-  hold at FF (run 027), less than the tile of release 1.0.
+* The tile closes at +5.6 ps setup at SS and +4.8 ps hold at FF, thinner
+  than release 1.0's tile (+12.0 and +5.6 ps), and both set the flat
+  timing's minimum. The tile hold minimum is a scan hop inside the
+  crossbar, with the 8 ps hold uncertainty already taken.
+* The routed ECO's repair paths ran on run 024's database (run 029), not
+  in a release run, since neither release run needed the ECO. Its retry
+  after DRT-1231 has not been exercised.
+* Why `repair_timing` legalises its hold buffers inside its loop when the
+  hops between the spine head and the taps get more margin at global
+  routing was not found (run 030).
+* Mutant 100 is killed only by the extra bench of `test=scan_gate`, which
+  reaches inside the design, so the design's own bench alone catches 16 of
+  the stripe's 20 control mutants (80%, bar 70%).
 * The sign-off's drc check draws 278 of the stripe's 1,386 windows. The
   rules of M8, V8, M9 and V9 were run on a whole stripe GDS with these
   landings before run 026 (no marker).
@@ -78,30 +92,40 @@ What stays open or thin:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +12.0 ps, stripe +66.9 ps (extracted, 5% OCV) | [026](runs/026_release_signoff_pass.rst) |
-| link_clk at SS | 1.6 ns | met (stripe setup over both clocks +66.9 ps) | [026](runs/026_release_signoff_pass.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +5.6 ps FF, +12.6 ps SS; stripe +2.1 ps FF, +21.8 ps SS | [026](runs/026_release_signoff_pass.rst) |
-| flat timing across the hierarchy | no negative slack | setup +12.0 ps SS, hold +2.1 ps FF, both modes (`make own-flat-timing`) | [026](runs/026_release_signoff_pass.rst) |
-| scan shift | 10 ns, 8 and 9 chains | 8 of 8 tile chains, 9 of 9 stripe chains (longest 7,352) (`make own-scan`) | [026](runs/026_release_signoff_pass.rst) |
-| no unknown control output after reset | four-state simulation | tile 3 of 3, stripe 5 of 5 outputs (`make own-xcheck`) | [026](runs/026_release_signoff_pass.rst) |
-| tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload`, run 026 |
-| stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload`, run 026 |
-| output slot fill | at least 98% | 99.83% | stripe bench, `test=workload`, run 026 |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.6 ps, stripe +66.3 ps (extracted, 5% OCV) | [032](runs/032_release_101_signoff.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup over both clocks +66.3 ps) | [032](runs/032_release_101_signoff.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +4.8 ps FF, +19.0 ps SS; stripe +10.4 ps FF, +30.4 ps SS | [032](runs/032_release_101_signoff.rst) |
+| flat timing across the hierarchy | no negative slack | setup +5.6 ps SS, hold +4.8 ps FF, both modes (`make own-flat-timing`) | [032](runs/032_release_101_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | 8 of 8 tile chains, 9 of 9 stripe chains (longest 7,351) (`make own-scan`) | [032](runs/032_release_101_signoff.rst) |
+| no unknown control output after reset | four-state simulation | tile 3 of 3, stripe 5 of 5 outputs (`make own-xcheck`) | [032](runs/032_release_101_signoff.rst) |
+| tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload`, run 032 |
+| stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload`, run 032 |
+| output slot fill | at least 98% | 99.83% | stripe bench, `test=workload`, run 032 |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 40,035 cells after synthesis, 42,914 placed functional cells, at LANES = 12 | [026](runs/026_release_signoff_pass.rst) |
-| tile utilisation | 52% starting | 51.88% floorplan (5,734.8 um2 of cells with scan), 56.70% final | [026](runs/026_release_signoff_pass.rst) |
-| tile outline | near-square, at most 11,800 um2 | 107.136 x 107.460 um, height over width 1.003, 11,512.8 um2 | [026](runs/026_release_signoff_pass.rst) |
-| channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (`make own-channels`) | [026](runs/026_release_signoff_pass.rst) |
-| stripe die | at most 138,000 um2 | 984.042 x 134.190 um, 132,048.6 um2 | [026](runs/026_release_signoff_pass.rst) |
-| SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | [026](runs/026_release_signoff_pass.rst) |
-| routing | clean | 0 router markers, routing, drc and lvs checks passed at both levels | [026](runs/026_release_signoff_pass.rst) |
-| port skew | 5% of the period or 30 ps | tile 26.8 ps, stripe 19.7 ps (core) and 10.3 ps (link) at SS | [026](runs/026_release_signoff_pass.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.456% and 0.423% (of 0.6%), stripe 1.711% and 1.705% (of 1.8%) at 1.0x; sum at 1.25x 2.71% (VDD) and 2.66% (VSS) | [026](runs/026_release_signoff_pass.rst) |
-| power | - | tile 18.75 mW, stripe 161.73 mW at TT on `test=workload` | [026](runs/026_release_signoff_pass.rst) |
-| mutants | 85% all, 70% control | tile 30 of 30 and 19 of 20, stripe 28 of 30 and 16 of 20; run 017 argues that the earlier survivors change no output that the specification defines | [026](runs/026_release_signoff_pass.rst), [017](runs/017_mutant_survivors.rst) |
-| coverage | 90% of lines and branches | tile 100% and 98.5%, stripe 98.4% and 98.1% | [026](runs/026_release_signoff_pass.rst) |
+| tile instances | about 26,000 | 40,035 cells after synthesis, 42,958 placed functional cells, at LANES = 12 | [032](runs/032_release_101_signoff.rst) |
+| tile utilisation | 52% starting | 51.88% floorplan (5,734.8 um2 of cells with scan), 56.74% final | [032](runs/032_release_101_signoff.rst) |
+| tile outline | near-square, at most 11,800 um2 | 107.136 x 107.460 um, height over width 1.003, 11,512.8 um2 | [032](runs/032_release_101_signoff.rst) |
+| channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (`make own-channels`) | [032](runs/032_release_101_signoff.rst) |
+| stripe die | at most 138,000 um2 | 984.042 x 134.190 um, 132,048.6 um2 | [032](runs/032_release_101_signoff.rst) |
+| SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | [032](runs/032_release_101_signoff.rst) |
+| routing | clean | 0 router markers, routing, drc and lvs checks passed at both levels | [032](runs/032_release_101_signoff.rst) |
+| port registers from the mean clock arrival | 5% of the period | tile 35.9 ps (of 50), stripe 7.2 ps (core, of 50) and 8.5 ps (link, of 80) at SS | [032](runs/032_release_101_signoff.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.448% and 0.431% (of 0.6%), stripe 1.717% and 1.708% (of 1.8%) at 1.0x; sum at 1.25x 2.71% (VDD) and 2.67% (VSS) | [032](runs/032_release_101_signoff.rst) |
+| power | - | tile 18.79 mW, stripe 162.12 mW at TT on `test=workload` | [032](runs/032_release_101_signoff.rst) |
+| mutants | 85% all, 70% control | tile 30 of 30 and 19 of 20, stripe 28 of 30 and 17 of 20 (16 of 20 by the own bench alone); run 017 argues that the survivors change no output that the specification defines | [032](runs/032_release_101_signoff.rst), [017](runs/017_mutant_survivors.rst) |
+| coverage | 90% of lines and branches | tile 100% and 99.2% (98.5% of branches by the own bench alone), stripe 98.4% and 98.1% | [032](runs/032_release_101_signoff.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size.
+
+## Release 1.0
+
+Release 1.0 is commit 61578b9, signed off by `make signoff` from a clean
+checkout of that commit (run [026](runs/026_release_signoff_pass.rst), 2 h
+14 min), with `SIGNOFF PASS` at both levels and `signoff run --release`
+passing at both. Its stripe kept 2.1 ps of hold at FF, and a rerun of the
+same commit needed the routed ECO, which release 1.0.1 fixes. Its
+pictures are [runs/stripe_routed_026.png](runs/stripe_routed_026.png) and
+[runs/tile_routed_026.png](runs/tile_routed_026.png).
 
 ## RTL freeze
 
@@ -160,17 +184,18 @@ checks come last: `make own-scan` (scan shift simulation of every chain),
 levels added, IR maps and flat timing across the hierarchy). `make handoff`
 then writes the stripe's LEF abstract, Liberty views and LVS netlists,
 collects the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and
-the IR maps in `build/handoff`, and reads every abstract and Liberty view
-back with its netlist, in two minutes (run
-[026](runs/026_release_signoff_pass.rst)). A step whose build failed is
-skipped and counted as failed. [doc/integration.rst](doc/integration.rst)
-describes the views. In run 026 (clean checkout, 15 cores) the whole
-`make signoff` took 2 h 14 min: the tile 35 minutes to GDS (25 minutes of
-routing on 14 threads) and its sign-off run 13 minutes beside the stripe's
-build; the stripe 67 minutes to GDS (20 minutes of global routing and its
-repair, 33 minutes of detailed routing on 12 threads) and its sign-off run
-29 minutes, with the own checks beside it and the reports and hand-off
-views after it. Each stage reruns only
-when the content of its inputs changes, so `make signoff` run again in the
+the IR maps in `build/handoff`, writes stand-alone SDCs and reads every
+abstract, Liberty view and SDC back with its netlist, in 18 minutes in run
+[032](runs/032_release_101_signoff.rst), beside another build. A step whose
+build failed is skipped and counted as failed.
+[doc/integration.rst](doc/integration.rst) describes the views. In run 032
+(clean checkout, 15 cores) the whole `make signoff` took 2 h 54 min: the
+tile 41 minutes to GDS (30 minutes of routing on 12 threads) and its
+sign-off run 16 minutes beside the stripe's build; the stripe 66 minutes to
+GDS (19 minutes of global routing and its repair, 30 minutes of detailed
+routing on 12 threads) and its sign-off run 48 minutes, with the own checks
+beside it and the reports and hand-off views after it. The stripe's
+sign-off and the rest shared the machine with run 033's tile build.
+Each stage reruns only when the content of its inputs changes, so `make signoff` run again in the
 same checkout after a stop starts from the last stage that finished; the
 sign-off runs themselves always run again.
