@@ -510,6 +510,101 @@ own register (``FLUSH_TIMEOUT``), which takes effect at the commit. A packet
 that fails its check is discarded and counted, and the count appears in each
 marker word. The packet format is in :doc:`interface` (Configuration packets).
 
+Re-reading after a failed packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the receiving stage reads a failed packet's data words and
+its check word again before it takes new words from the link (see
+:doc:`interface`, Configuration packets). The held words need no new storage
+beyond one word, because they already stand in the 16-word buffer that the
+receiving stage fills and the issuing stage empties. The buffer is a shift
+register: the receiving stage enters each data word at the top, and the
+issuing stage writes from the bottom entry. Release 1.1 makes every other
+shift a rotation, so that what leaves the bottom enters again at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Function
+   * - ``buffer``
+     - 16 x 32
+     - data words and held words, as in release 1.0
+   * - ``buffer_mark``
+     - 16
+     - one bit with each buffer entry, set on a held check word, which is
+       discarded while hunting
+   * - ``held_check``
+     - 32
+     - the check word that failed a packet when it came from the link
+   * - ``check_held``
+     - 1
+     - ``held_check`` is still to be read
+   * - ``held_words``
+     - 5
+     - held words in the buffer still to be read, 0 to 16
+   * - ``align``
+     - 4
+     - rotations still needed before the next held word is at the bottom
+
+The receiving stage reads the bottom buffer entry while ``held_words`` is not
+0, then ``held_check`` while ``check_held`` is set, and the link otherwise. It
+takes a word only when ``align`` is 0 and the issuing stage is idle, and
+``dlink_ready`` follows the FIFO as before. A held word that it reads rotates
+the buffer by one, so a data word among the held ones ends up at the top like
+a data word from the link, and the next held word comes to the bottom. A word
+from the link or ``held_check`` enters the top as in release 1.0, only while a
+packet's data words are being received. The one held word that does not
+rotate is the check word of a packet that passes, which leaves that packet's
+data words as the top *N* entries, where the issuing stage expects them.
+
+When a packet of *N* data words fails, its data words are the top *N* entries
+(the top *N* + 1 with its check word, when that came from the buffer). The
+failure sets ``align`` to 16 - *N* (15 - *N*), so that the first data word
+comes to the bottom, and sets ``held_words`` to *N* plus the held words that
+were still to be read (*N* + 1 plus them). A check word from the buffer gets
+its mark, and one from the link goes to ``held_check``. A failed check word
+that was ``held_check`` stays there. The words still to be read therefore
+keep their order: the failed packet's data words, its check word, and then
+whatever was held before. The failed packet's header is not held again, so a
+packet found among held words that fails holds at least one word fewer than
+before, and the re-reading ends.
+
+The issuing stage rotates the buffer 16 times for a packet, 16 - *N* to bring
+its first data word to the bottom and *N* as it writes, so held words below
+the packet are back in place when the commit is written. When the check word
+of the issued packet was a held word in the buffer, the check sets ``align``
+to 1, and that rotation is made in the first cycle after the issuing stage's
+commit cycle, whether or not held words remain. Rotations for
+``align`` never run while the issuing stage is busy, so the buffer moves for
+one stage at a time.
+
+A link reset, the hold of the reset handshake or a core reset clears
+``held_words``, ``check_held`` and ``align`` with the receiving stage. A
+packet that the issuing stage holds is still issued through a link reset, and
+its rotations change nothing that the receiving stage reads afterwards.
+
+The cost of a failed packet follows from this. With no valid header among its
+held data words it takes 16 - *N* rotations, *N* reads of data words and one
+read of its check word, 17 cycles. A header among them can start a packet that
+fails in turn, and its re-reading costs at most 17 cycles for each of its data
+words again. Counting the worst choice of headers and lengths over every word
+gives at most 17 *N* cycles away from the link for a failed packet of *N* data
+words, the issue of any packet that passes among them included, so 272 cycles
+at *N* = 16. A stream in which every packet of *N* data words fails and no
+data word is a valid header costs *N* + 19 core cycles a packet, against
+*N* + 2 link cycles of 1.6 ns to send it. Whatever the words, each failure
+adds at most 17 cycles and takes a header position of its own, each position
+is hunted at most once, and each packet that passes adds at most 18 cycles of
+issue and rotation and uses at least 3 words. A stream therefore costs at most
+18 core cycles for each word taken from the link. Such a stream slows the link
+by back-pressure, to one word in 18 ns at worst, and never stops it.
+
+The buffer's entries and marks have no reset, as in release 1.0, because the
+receiving stage reads only entries that it has written since the last reset.
+
 Back-pressure, blanking and resets
 ----------------------------------
 
@@ -606,7 +701,7 @@ smallest size at which requests collide. ``make model`` generates a verifier
 from each with rumur, compiles it and explores every reachable state. A
 message that a state does not expect is an error in the model, and so are a
 deadlock and an uncovered case that the model names. The figures below come
-from run 019 at commit 29f6310.
+from run 035, on 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -620,12 +715,19 @@ from run 019 at commit 29f6310.
      - three tiles of two lanes, tiles 0 and 1 on one pair merge and tile 2
        on the other, three frame ends, two hits in all
      - 4,058,570
-     - no error, 125 s on 4 threads
+     - no error, 155 s
    * - ``config_packet``
-     - three packets of one or two data words on two registers, an 8-word
-       FIFO, two link resets and one core reset at any point
-     - 15,377
-     - no error, under 1 s
+     - release 1.1: a buffer of three entries, packets of three data words
+       (which the sender can abandon), one and two on three registers, four
+       flush words, an 8-word FIFO, two link resets and one core reset at any
+       point
+     - 621,242
+     - no error, 6 s
+   * - ``config_packet`` (``wide``)
+     - the same with four entries, a packet of four data words and five flush
+       words
+     - 1,654,220
+     - no error, 18 s
 
 Link order
 ~~~~~~~~~~
@@ -699,7 +801,44 @@ FIFO, the decoder's receiving and issuing stages and the staging and shadow
 registers. A link reset or a core reset can come at any point, and it empties
 the FIFO at once, as the handshake does. After a reset that cut a packet, the
 sender either starts the packet again from its header or goes on with its next
-word. The model checks the following.
+word. The sender can also abandon its first packet after the header and any of
+its data words, before the check word, and go on with the next packet without
+a reset. After its last packet it can send up to ``FLUSH_WORDS`` words that
+cannot be a header.
+
+The constant ``RELEASE`` selects the rule after a failed packet. At 10 the
+receiving stage hunts again from the word after the check word, as release
+1.0 does. At 11 it reads the held words again as release 1.1 does (see
+Re-reading after a failed packet). The model then carries the buffer as a
+ring of ``MAX_LENGTH`` entries, each with its mark, together with
+``held_check``, ``check_held``, ``held_words`` and ``align``. The receiving
+stage rotates the ring for every held word that it reads and for every
+alignment step, and enters link words and ``held_check`` at the top. The
+issuing stage rotates the ring ``MAX_LENGTH`` times for every packet and
+writes each data word as it passes the bottom. A check word from the buffer
+that passes stays at the bottom through the issue and is rotated away after
+the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Size
+   * - buffer
+     - 3 entries (``MAX_LENGTH`` = 3), and 4 in the run labelled ``wide``
+   * - packets
+     - packet 0 of ``MAX_LENGTH`` data words, which the sender can abandon,
+       then packet 1 of one data word and packet 2 of two, each sent with a
+       good or a bad check word
+   * - FIFO
+     - 8 words
+   * - resets
+     - two link resets and one core reset, each at any point
+   * - flush words
+     - ``MAX_LENGTH`` + 1 after the last packet, counted again after a reset
+
+The model checks the following with both rules unless stated.
 
 * A write comes only from a packet that passed its check.
 * After each commit the shadows equal the registers that the committed
@@ -709,19 +848,164 @@ word. The model checks the following.
 * A header never reaches the receiving stage as a word of a packet that a
   reset cut, because the receiving stage hunts again after each reset.
 * A packet sent whole is committed unless a reset cut it or a false header
-  took it, and the decoder always comes to rest.
+  took it, and the decoder always comes to rest. With release 1.1 a false
+  header takes a packet only when the packet's header is read as a check word.
+* Release 1.1: a packet sent whole after an abandoned one, with no reset
+  between, is committed once the link has delivered the words up to every
+  check position that is open, unless its header was read as a check word.
+  With release 1.0 this fails (see below).
+* With ``MAX_LENGTH`` + 1 flush words after the last packet the receiving
+  stage is never left inside a packet.
+* The receiving stage always comes back to the link. From every state the
+  decoder can reach one in which it takes a word from the link or the sender
+  has sent all its packets. A re-reading never runs for ever.
+* Release 1.1: the issuing stage writes exactly its packet's data words, in
+  order, from the bottom entry, and no stage reads an entry that holds no live
+  word. The model leaves every entry that no stage reads again undefined, so
+  a misaligned ring reads an undefined entry and stops the run.
+* Release 1.1: no packet opens on a word that was read as a check word. The
+  model keeps a flag of its own for this beside the decoder's mark, so a fault
+  in the mark is seen.
 
-The check word is modelled as matching only when every word of its packet
-arrived in order with a good check. An accidental match of the 32-bit sum is
-left out. Any data or check word that the receiving stage reads while hunting
-may form a valid header, because its bits are free. Such a false header starts
-a false packet, which takes the next words and fails its check. It is counted
-as discarded, and nothing of it is written, but it can take the header of a
-packet that was sent whole after it, and that packet is then lost. At the end
-of a burst the receiving stage can also wait inside a false packet until
-enough words arrive. The words of a cut packet are discarded while hunting
-only when they do not form a header, so after a link reset you should start a
-cut packet again from its header.
+The model also names the cases where the rule meets the rest of the decoder
+as covers, and each is reached: a packet found among the held words that
+passes with the held check word or held buffer words still to be read, a
+nested failure whose check word is a held data word, the held check word or a
+link word, a packet found among the held words that takes the held check word
+and then link words, a failure of a packet of the longest length, a link reset
+and a core reset while held words are read, and a held check word that forms
+a header and is discarded while hunting.
+
+Held buffer words can follow a packet that passes only when the buffer has at
+least four entries, because at three the header, one data word and the check
+word of the found packet fill it. ``make model`` therefore also runs the model
+at ``MAX_LENGTH`` = 4, labelled ``wide``. At three entries the two covers for
+this case hold trivially and say so in their names. With the rotation after
+the commit left out, the model passes at three entries and fails at four,
+where the receiving stage reads an empty entry.
+
+The writer of the model had to decide the following.
+
+* The check word is modelled as matching only when every word of its packet
+  arrived in order with a good check. An accidental match of the 32-bit sum is
+  left out.
+* Any data or check word that the receiving stage reads while hunting may
+  form a valid header of any length, because its bits are free, and a flush
+  word never does. A word is read while hunting at most once under either
+  rule, so this free choice never contradicts itself.
+* ``held_check`` that enters the buffer as a data word of a packet found among
+  the held words gets its mark there, because it is still a held check word.
+* The rotation after the commit follows every packet whose check word came
+  from the buffer, whether or not held words remain.
+* A packet whose header was read as a data word of a false or abandoned
+  packet may still wait, with release 1.1, when the receiving stage rests
+  inside such a packet. It must be committed once the receiving stage is
+  hunting at rest.
+* Order of the held words is checked through its effects: a real packet found
+  among them passes only when its words arrive in order, the issuing stage
+  checks each word that it writes, and an entry read out of turn is empty.
+
+To keep the model small it leaves out the following. The buffer has three or
+four entries against 16, so the 17-cycle and 17 *N*-cycle costs, the 16-word
+packet that fails and the width of ``held_words`` and ``align`` are not
+checked by the model. Cycles on the link side are not modelled, so
+``dlink_ready``, a word offered in the first cycle after a reset ends and a
+word offered in the first cycle after the re-reading ends are left to the
+stripe bench. The count of discarded packets is not modelled, so a failure
+counted once is also left to the bench. The whole model runs in under half a
+minute, so nothing else had to be cut.
+
+Counterexamples on release 1.0
+""""""""""""""""""""""""""""""
+
+With ``RELEASE`` = 10 the model stops at "a packet sent whole after an
+abandoned one is not committed". Its shortest trace sends packet 0 of three
+data words, abandons it after the header, sends packet 1 whole and then packet
+2. Release 1.0 takes the header, data word and check word of packet 1 as the
+data of packet 0 and packet 2's header as its check word. It fails, hunts on
+from there, and packet 1 is lost although it was sent whole.
+
+The streams below turn this into stripe bench cases. Each uses tile 0, so
+``0xA5010003`` opens three writes to ``MASK0`` to ``MASK2``, and
+``0xA5010401, 0x00000005, 0xA5010406`` sets ``BIND_THRESHOLD`` to 5. The
+release 1.0.1 figures come from the 1.0.1 decoder simulated alone, one word
+offered at every edge from the first edge after reset, edge 1 being the first
+edge at which ``reset_n`` is sampled high. They are edges at the decoder's
+input and leave out the configuration FIFO. The release 1.1 edges follow from
+the detailed design (Re-reading after a failed packet). A simulation of the
+patched decoder alone gave the same edges for the first stream, and the
+stripe bench checks the outcome of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Case
+     - Words
+     - Release 1.0.1
+     - Release 1.1
+   * - abandoned after the header
+     - ``0xA5010003``, ``0xA5010401``, ``0x00000005``, ``0xA5010406``, then
+       17 words ``0x00000000``
+     - word 5 is the check word of the abandoned header and fails at edge 5.
+       Nothing is written, and 1 packet is discarded.
+     - fails at edge 5, aligns at edges 6 to 18, reads words 2 to 4 again at
+       edges 19 to 21, and word 4 passes packet 1. Its write leaves after edge
+       37 and ``COMMIT`` after edge 38. The rotation after the commit follows
+       at edge 39, word 5 is discarded at edge 40 and word 6 is taken at edge
+       41. 1 packet is discarded.
+   * - abandoned after one data word
+     - ``0xA5010003``, ``0x0000FFFF``, ``0xA5010401``, ``0x00000005``,
+       ``0xA5010406``, then 17 words ``0x00000000``
+     - word 5 is the check word of the abandoned header and fails at edge 5.
+       Nothing is written, and 1 packet is discarded.
+     - fails at edge 5, discards word 2 at edge 19, opens on word 3 at edge
+       20, and word 5, read from ``held_check``, passes packet 1 at edge 22.
+       The write leaves after edge 38 and ``COMMIT`` after edge 39. No flush
+       word is needed.
+   * - abandoned after two data words
+     - ``0xA5010003``, ``0x0000FFFF``, ``0x0000FFFF``, ``0xA5010401``,
+       ``0x00000005``, ``0xA5010406``, then 17 words ``0x00000000``
+     - word 5 fails the abandoned header at edge 5. Word 6 (``0xA5010406``)
+       is hunted as a header of length 6 and fails on word 13 at edge 13.
+       Nothing is written, and 2 packets are discarded.
+     - opens on word 4 at edge 21, reads word 5 from ``held_check`` as its
+       data word and passes on word 6 from the link at edge 23, which is the
+       packet that runs across the failed packet's check position. The write
+       leaves after edge 39 and ``COMMIT`` after edge 40. 1 packet is
+       discarded.
+   * - shortest model trace
+     - ``0xA5010003``, ``0xA5010401``, ``0x00000005``, ``0xA5010406``,
+       ``0xA5010501``, ``0x00001234``, ``0x00000000``
+     - word 5 fails the abandoned header at edge 5 and words 6 and 7 are
+       discarded. Packets 1 and 2 are lost, and 1 packet is discarded.
+     - packet 1 is committed as in the first case. Packet 2's header fell on
+       the check position and is lost, as in release 1.0.
+
+The following streams give the same result under both rules and belong with
+them in the bench.
+
+* Abandoned after all three data words: ``0xA5010003``, three words
+  ``0x0000FFFF``, ``0xA5010401``, ``0x00000005``, ``0xA5010406``, then 17 words
+  ``0x00000000``. Packet 1's header falls on the check position and is lost.
+  Its check word is hunted as a header of length 6 and fails on the seventh
+  flush word, so 2 packets are discarded and nothing is written.
+* A corrupted data word and a resend: ``0xA5010401``, ``0x00000007``,
+  ``0xA5010406``, ``0xA5010401``, ``0x00000005``, ``0xA5010406``, then 17
+  words ``0x00000000``. Both rules commit the resend and discard 1 packet.
+  Release 1.0.1 passes it at edge 6, writes after edge 22 and commits after
+  edge 23. Release 1.1 discards word 2 at edge 19 and the held check word, a
+  valid header of length 6, at edge 20. It passes the resend at edge 23, 17
+  cycles later, and commits after edge 40.
+* A false header among the abandoned data words: ``0xA5010003``,
+  ``0xA5010101``, ``0x00000000``, ``0xA5010401``, ``0x00000005``,
+  ``0xA5010406``, then 17 words ``0x00000000``. Word 2 is a valid header of
+  length 1 whose check position is word 4, the header of packet 1. Release 1.1
+  loses packet 1 as release 1.0 does and discards 3 packets (release 1.0.1: 2).
+  This is the case that the specification covers with "the same holds for a
+  false header among the held words". A model property that excused only a
+  header at the abandoned header's own check position fails on release 1.1
+  with this case.
 
 Test
 ----

@@ -7,6 +7,7 @@ seconds=300
 threads=4
 fault=0
 expect=""
+label=""
 settings=()
 while [ $# -gt 1 ]; do
     case "$1" in
@@ -16,11 +17,13 @@ while [ $# -gt 1 ]; do
         --fault) fault=$2; shift 2 ;;
         --expect) expect=$2; shift 2 ;;
         --set) settings+=("$2"); shift 2 ;;
+        --label) label=$2; shift 2 ;;
         *) echo "check_model: unknown option $1"; exit 1 ;;
     esac
 done
 model=${1:?model file}
 name=$(basename "$model" .m)
+[ -n "$label" ] && name="$name-$label"
 [ "$fault" -ne 0 ] && name="$name-fault$fault"
 
 # check the tools
