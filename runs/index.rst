@@ -420,6 +420,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0 (tile, stripe)
      - tile 11,512.8 um2, stripe 132,048.6 um2
+   * - `035_model_resync <035_model_resync.rst>`__, make model with the release 1.1 decoder
+     - c7e53c4
+     - model
+     - both Murphi models, the wide run and twelve bad rules pass; the 1.0 rule fails the new commit property
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the
