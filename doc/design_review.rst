@@ -218,3 +218,122 @@ to DR-14.
      - the stripe floorplan check in CI (no M9 strap under a landing, each
        landing's strips cut down to its rail), the stripe's grid, lvs and
        drc checks (run 026)
+
+Review of the decoder change of release 1.1
+-------------------------------------------
+
+Release 1.1 changes what the configuration decoder does after a packet fails
+its check, as an ECO on release 1.0.1's routed stripe. The plan of the change
+was given with the requirements, the decoder's RTL and the interface
+specification to a reviewer with no part in it, who worked word streams
+through the 1.0 rule and the proposed one (DR-15 to DR-18). The detailed
+design that followed (the held words in the shared buffer, their order across
+an issue, nested failures and resets, in the specification under Re-reading
+after a failed packet) was then reviewed the same way, before the RTL patch,
+by another reviewer with no part in it, who ran concrete streams through a
+cycle model written from the text (DR-19 to DR-23). The release 1.1 bench
+(the bench patch in ``eco/``) holds the new cases at the end of its
+``stripe:config`` run, and ``+test=resync`` runs them alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - high
+     - The plan read the failed packet's check word again with its data
+       words. The check word is the sum of header and data, so with small
+       data it keeps the header's sync, tiles and address: the one-word
+       packet ``0xA5300501, 0x00000008`` has the check word ``0xA5300509``,
+       a valid header of length 9. A corrupted data word followed by a resend
+       then swallows the resend and counts the error twice.
+     - The held data words are read again in order. The held check word is
+       read again only as a word of a packet found among them, and is
+       discarded while hunting. It carries a mark in the buffer for that.
+     - ``stripe:config`` of release 1.1 (the example above as a corrupted word and a resend, committed at once and counted once; a header in a check position, lost)
+   * - DR-16
+     - high
+     - The bench's packet reference follows the 1.0 rule, so a correct 1.1
+       decoder that commits a packet that 1.0 lost fails the bench, and
+       "every 1.0 run passes unchanged" cannot hold for a stream with a
+       failed packet.
+     - The bench patch moves its packet reference to the 1.1 rule. Streams
+       with no failed packet must give the same outputs on the same cycles,
+       and the workload's figures must not change. Each 1.0 run whose
+       expected outcome changes is listed with its reason.
+     - every stripe run of release 1.1 on the patched RTL: eleven runs give the 1.0 logs line for line and the same digest of the link ports; the changed expectations of ``stripe:config`` and ``stripe:random`` (seed 5) are listed in the ECO's run record
+   * - DR-17
+     - high
+     - A 16-word packet abandoned after 2 data words and a 1-word packet
+       after it leave the decoder 12 words short of the abandoned header's
+       check position, so no check fails and the sender waits for ever. A
+       model with at most 2 data words cannot show this.
+     - A packet sent after an abandoned one is committed once the link has
+       delivered the words up to the open check position. The interface
+       gives the sender 17 words that cannot be a header to push it through.
+       The model runs at 3 and 4 data words.
+     - the configuration packet model (run 035: the commit property fails on
+       the 1.0 rule and holds on 1.1, the flush property fails with one word
+       too few), ``stripe:config`` of release 1.1 (packets of 1, 2, 3 and 16 data words abandoned after 0 to *N* words, a packet waiting behind a 16-word packet abandoned after 2 words, then the 17 flush words)
+   * - DR-18
+     - medium
+     - New registers and spare flip-flops mapped to plain flip-flops are on
+       no scan chain, so the scan shift check fails on the ECO's database.
+     - The ECO stage swaps new registers to scan flip-flops, stitches them
+       into the decoder's chain and writes the chain report again. Spare
+       flip-flops are stitched too, with the data input tied, or none are
+       added.
+     - the scan shift simulation and the four-state simulation on the ECO's
+       database, which have not run yet
+   * - DR-19
+     - medium
+     - The specification gave N + 19 cycles a packet for a stream of failed
+       packets. That holds only when no data word is a valid header. A
+       stream of headers of mixed lengths reaches 14.95 core cycles a link
+       word, about 9 times slower than the link.
+     - The specification and the interface state the bound whatever the
+       words: each failure adds at most 17 cycles and takes a header position
+       of its own, so a stream costs at most 18 core cycles a link word.
+     - the derivation in the specification; ``stripe:config`` of release 1.1 (the re-reading cost of four streams against 17 and 17 *N*, and every stream against 18 cycles a link word)
+   * - DR-20
+     - low
+     - The interface's row for a word offered while held words are read gave
+       the edge after the last held word. When that word passes a packet, the
+       packet's issue comes first and the word is taken 17 cycles later.
+     - The row gives both edges.
+     - ``stripe:config`` of release 1.1 (two whole packets among held words with more held words after them, then a packet from the link)
+   * - DR-21
+     - low
+     - The interface said that each data word of an abandoned packet that
+       forms a valid header can ask for 17 more flush words. Every check
+       position lies at most 17 words after its header and the held words
+       keep their order, so 17 always suffice.
+     - The sentence is replaced by that argument.
+     - the configuration packet model's flush property (run 035)
+   * - DR-22
+     - low
+     - The extra rotation after a packet that passes on a check word from
+       the buffer had no stated cycle. If it is kept in ``align`` and runs
+       while the issuing stage rotates, the buffer moves twice in one cycle
+       and the packet writes its check word as data.
+     - ``align`` is set to 1 and its rotations never run while the issuing
+       stage is busy, so the rotation comes in the first cycle after the
+       commit cycle, whether or not held words remain.
+     - the configuration packet model at four entries (run 035); the RTL
+       asserts that the buffer moves for one stage at a time; ``stripe:config`` of release 1.1 (whole packets among held words with held words after them)
+   * - DR-23
+     - low
+     - The design did not say that a word from the link enters with its mark
+       clear or that marks move with every rotation. With marks only ever
+       set, ``0xA5000001, 0xA5000002`` and four more ``0xA5000001`` give 2
+       discarded packets instead of 3, and an unwritten mark is unknown in
+       the four-state simulation.
+     - Every word that enters the top writes its mark (clear from the link,
+       set from ``held_check`` and for a failed check word from the buffer),
+       and marks move with the buffer.
+     - the configuration packet model's mark checks (run 035); ``stripe:config`` of release 1.1 (nested failures on a held data word, the held check word and a link word, with the discarded count in every marker word)

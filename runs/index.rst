@@ -430,6 +430,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - -
+   * - `036_bench_resync <036_bench_resync.rst>`__, release 1.1 bench on the 1.0.1 and the 1.1 decoder
+     - -
+     - stripe
+     - bench: ``test=config`` fails on 1.0.1 (84 errors) and every run passes on 1.1; other runs equal to 1.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the

@@ -113,6 +113,13 @@ top = "stripe_tb"
 files = ["build/eco/src/tb/stripe_tb.sv", "build/eco/src/tb/clock_gate_monitor.sv"]
 plusargs = ["+test=scan_gate"]
 
+# The release 1.0.1 decoder in the patched copy must fail the 1.1 bench,
+# whose test=config run holds the cases of the new rule.
+[[fault]]
+name = "decoder_of_release_101"
+build = "make eco-src && cp rtl/tdcr_cfg_decoder.sv build/eco/src/rtl/tdcr_cfg_decoder.sv"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
