@@ -420,6 +420,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0 (tile, stripe)
      - tile 11,512.8 um2, stripe 132,048.6 um2
+   * - `034_release_101_new_machine <034_release_101_new_machine.rst>`__, make signoff of bc4c6bb on a new machine
+     - bc4c6bb
+     - tile and stripe
+     - sign-off, own checks and hand-off views; ``SIGNOFF PASS`` at both levels, figures of run 032
+     - tile +5.6, stripe +66.3
+     - 0.0
+     - tile +4.8 FF, stripe +10.4 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
    * - `035_model_resync <035_model_resync.rst>`__, make model with the release 1.1 decoder
      - c7e53c4
      - model
@@ -431,7 +441,7 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
    * - `036_bench_resync <036_bench_resync.rst>`__, release 1.1 bench on the 1.0.1 and the 1.1 decoder
-     - -
+     - 5f1986a
      - stripe
      - bench: ``test=config`` fails on 1.0.1 (84 errors) and every run passes on 1.1; other runs equal to 1.0
      - -
