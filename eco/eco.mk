@@ -35,3 +35,7 @@ eco-bench-base: $(ECO_BASE)/stamp
 $(ECO_BASE)/stamp: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_TB_PATCH) $(ECO_DIR)/design_paths.py
 	$(call eco-copy,$(ECO_BASE),$(ECO_TB_PATCH))
 	touch $@
+
+# Stages of the ECO on the routed stripe
+include eco/eco_flow.mk
+

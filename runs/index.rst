@@ -450,6 +450,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - -
+   * - `037_eco_first_attempt <037_eco_first_attempt.rst>`__, release 1.1 ECO on run 034's routed stripe
+     - c5dad83
+     - stripe
+     - patch, scan, spares, placement; detailed routing of the spine head stopped with markers
+     - +14.1 (placement estimate)
+     - 0.0
+     - -2.9 FF (placement estimate)
+     - -
+     - 115 (head window)
+     - 1,276 cells added, 749 removed
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the
