@@ -19,6 +19,59 @@ the spine head at the east end. Its global routing congestion is in
 [runs/stripe_congestion_032.png](runs/stripe_congestion_032.png), and the
 routed tile in [runs/tile_routed_032.png](runs/tile_routed_032.png).
 
+## Release 1.1, in progress
+
+Release 1.1 changes what the configuration decoder does after a packet fails
+its check: it reads the failed packet's data words and then its check word
+again before it takes new words from the link, so that a packet sent after
+an abandoned one is not lost (see [doc/interface.rst](doc/interface.rst),
+Configuration packets, and [doc/specification.rst](doc/specification.rst),
+Re-reading after a failed packet). It is built as an ECO on release 1.0.1's
+routed stripe. `rtl/`, `tb/` and the 1.0.1 flow stay as they are, so `make`
+still builds release 1.0.1, and the tiles are not touched. Release 1.1 is
+not signed off.
+
+What stands:
+
+* The rule, its cases and the cost bound (17 cycles for a failed packet
+  with no header among its held words, at most 17 *N* otherwise, at most 18
+  core cycles a link word for any stream) are in the interface and the
+  specification. The detailed design (the held words in the buffer that the
+  issuing stage shares, one held check word, a mark per entry) was reviewed
+  before the patch, and the faults found are rows DR-15 to DR-23 of
+  [doc/design_review.rst](doc/design_review.rst).
+* The configuration packet model carries that design at three and four
+  entries; its new commit property fails on the 1.0 rule and holds on 1.1
+  (run [035](runs/035_model_resync.rst)).
+* The RTL and bench changes are patches in `eco/decoder_resync/`, which
+  `make eco-src` applies to a copy in `build/eco/src`. The 1.1 bench's new
+  cases fail on the 1.0.1 decoder and pass on 1.1, and the bench's other
+  eleven runs give the 1.0 results line for line (run
+  [036](runs/036_bench_resync.rst)). On the patched sources the function
+  checks pass: bench 16 of 16, coverage 98.5% of lines and 98.2% of
+  branches, mutants 93.3% and 80% of control by the own bench; the one
+  mutant drawn in the decoder is caught. The 1.0.1 decoder in the patched
+  copy is a fault of the ECO's configuration, and the faults check catches
+  it. CI runs these checks on every landing.
+* `signoff/stripe_eco.toml` is the ECO's sign-off configuration, with the
+  stripe's locked limits.
+
+* The ECO's stages (`make eco-stripe`, scripts in `flow/eco/`) synthesise
+  the patched sources, compare the netlist with release 1.0.1's register by
+  register, patch the routed database (162 changed and 58 new registers,
+  1,183 cells added and 749 removed), swap and stitch the new flip-flops
+  into scan chain 5, add 32 spare gates and inverters, and place the new
+  cells with every start cell locked (no start cell moved; the spine head's
+  rows are 47.3% full). On release 1.0.1's stripe, rebuilt on this machine
+  with run 032's figures (run [034](runs/034_release_101_new_machine.rst)),
+  detailed routing of the spine head ended with 115 markers, so the ECO has
+  no final database yet (run [037](runs/037_eco_first_attempt.rst)).
+
+Open: the ECO's routed database and its sign-off (frozen, equiv and the
+layout and timing checks), the scan shift, four-state, flat timing and IR
+checks on it, `make signoff` and `make handoff` for 1.1, and the release
+runs.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit e2c5997. `make signoff` was run twice from a clean
@@ -145,6 +198,7 @@ commit. The tile outline of 107.136 x 107.460 um (11,512.8 um2) comes from
 | `model/` | Python reference model, which also writes the tile bench's cases in `tests/cases/` (all but `tile_scan_gate.txt`, which is written by hand), and the Murphi models of the link ordering rules |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the Tcl stages of each level |
+| `eco/` | release 1.1's decoder ECO: the RTL and bench patches and the make rules of its stages (scripts in `flow/eco/`) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the CI driver and the floorplan checks |
 | `doc/` | specification, interface, integration notes and design review |
@@ -162,15 +216,17 @@ The test command is
     make ci
 
 It runs the model's self-test and `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, and beside them the tile and stripe flows through placement,
+on both levels and on release 1.1's patched sources (`signoff/stripe_eco.toml`
+after `make eco-src`), and beside them the tile and stripe flows through placement,
 the floorplan checks of both levels, and `signoff run --early` on each placed
 database. It ends with a line `ci: N passed, N failed`.
 
 `make model` checks the two Murphi models of the link ordering rules with
 rumur (Debian package `rumur`, which `apt-get install rumur` installs; the
-build does not install it) and runs each once more with a bad rule that it
-must catch. It takes about four minutes on 4 threads and is not part of CI
-(run [031](runs/031_models_rumur.rst), 3 min 26 s).
+build does not install it), runs the configuration packet model again with
+four buffer entries, and runs each model once more with each bad rule that
+it must catch, the 1.0 decoder rule among them. It takes about five minutes
+on 3 threads and is not part of CI (run [035](runs/035_model_resync.rst)).
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 each. The tile goes through synthesis, floorplan, placement, clock tree,
