@@ -127,15 +127,30 @@ module stripe_tb;
   // take the core period from the plusargs
   real core_period_ns = 1.0;
 
+  // Scan shift runs both clocks at this period. Each clock stops after a falling edge while its stop flag is set.
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  real core_run_ns = 1.0;
+  real link_run_ns = LINK_PERIOD_NS;
+  bit core_clock_stop = 1'b0;
+  bit link_clock_stop = 1'b0;
+  bit core_clock_stopped = 1'b0;
+  bit link_clock_stopped = 1'b0;
+
   initial begin
     real value;
     if ($value$plusargs("period_ns=%f", value))
       core_period_ns = value;
+    core_run_ns = core_period_ns;
     forever begin
-      #(core_period_ns / 2.0);
+      #(core_run_ns / 2.0);
       core_clk = 1'b1;
-      #(core_period_ns / 2.0);
+      #(core_run_ns / 2.0);
       core_clk = 1'b0;
+      if (core_clock_stop) begin
+        core_clock_stopped = 1'b1;
+        wait (!core_clock_stop);
+        core_clock_stopped = 1'b0;
+      end
     end
   end
 
@@ -144,16 +159,25 @@ module stripe_tb;
     #(LINK_OFFSET_NS);
     forever begin
       link_clk = 1'b1;
-      #(LINK_PERIOD_NS / 2.0);
+      #(link_run_ns / 2.0);
       link_clk = 1'b0;
-      #(LINK_PERIOD_NS / 2.0);
+      #(link_run_ns / 2.0);
+      if (link_clock_stop) begin
+        link_clock_stopped = 1'b1;
+        wait (!link_clock_stop);
+        link_clock_stopped = 1'b0;
+      end
     end
   end
 
   longint core_edge = 0;
 
+  // Edge times count from the last restart of the core clock at its functional period.
+  longint edge_base = 0;
+  real edge_base_ns = 0.0;
+
   function automatic real edge_time(longint index);
-    return (real'(index) - 0.5) * core_period_ns;
+    return edge_base_ns + (real'(index - edge_base) - 0.5) * core_period_ns;
   endfunction
 
   // hold the stimulus controls, written just after a core edge and read at the falling edge
@@ -169,38 +193,54 @@ module stripe_tb;
   logic [STRIPE_PIXELS-1:0] px_once = '0;
   logic [PHASE_WIDTH-1:0] phase_base = '0;
 
+  // In scan shift the pixel, time-base and scan inputs move at random, as the sensor die and the tester may drive them.
+  bit shift_stimulus = 1'b0;
+
   // Drive the core-domain inputs at the falling edge, clear of every sampling edge.
   always @(negedge core_clk) begin
     logic [STRIPE_PIXELS-1:0] random_bits;
     logic [STRIPE_PIXELS-1:0] quarter_bits;
     logic [STRIPE_PIXELS-1:0] sparse_bits;
+    logic [PHASE_WIDTH-1:0] phase_bits;
     longint next_edge;
 
     next_edge = core_edge + 1;
-    tb_shot <= shot_once || (shot_period > 0 && (next_edge % longint'(shot_period)) == 0);
+    if (shift_stimulus) begin
+      for (int w = 0; w < PIXEL_WORDS; w++)
+        random_bits[32*w +: 32] = $urandom;
+      for (int w = 0; w < PHASE_WIDTH / 32; w++)
+        phase_bits[32*w +: 32] = $urandom;
+      px_hit <= random_bits;
+      px_phase <= phase_bits;
+      tb_shot <= $urandom_range(99) < 30;
+      tb_frame <= $urandom_range(99) == 0;
+      scan_in <= (SCAN_CHAINS + 1)'($urandom);
+    end else begin
+      tb_shot <= shot_once || (shot_period > 0 && (next_edge % longint'(shot_period)) == 0);
+      tb_frame <= frame_once;
+
+      case (px_mode)
+        PX_ALL: px_hit <= '1;
+        PX_PROFILE: begin
+          for (int w = 0; w < PIXEL_WORDS; w++)
+            random_bits[32*w +: 32] = $urandom;
+          quarter_bits = random_bits & {random_bits[336:0], random_bits[STRIPE_PIXELS-1:337]};
+          sparse_bits = quarter_bits & {random_bits[610:0], random_bits[STRIPE_PIXELS-1:611]}
+                      & {random_bits[102:0], random_bits[STRIPE_PIXELS-1:103]};
+          px_hit <= px_always | (px_half & random_bits) | (px_quarter & quarter_bits)
+                  | (px_sparse & sparse_bits) | px_once;
+        end
+        default: px_hit <= px_once;
+      endcase
+
+      if (phase_toggle)
+        px_phase <= next_edge[0] ? phase_base : ~phase_base;
+      else
+        px_phase <= phase_base ^ {(PHASE_WIDTH/32){$urandom}};
+    end
     shot_once = 1'b0;
-    tb_frame <= frame_once;
     frame_once = 1'b0;
-
-    case (px_mode)
-      PX_ALL: px_hit <= '1;
-      PX_PROFILE: begin
-        for (int w = 0; w < PIXEL_WORDS; w++)
-          random_bits[32*w +: 32] = $urandom;
-        quarter_bits = random_bits & {random_bits[336:0], random_bits[STRIPE_PIXELS-1:337]};
-        sparse_bits = quarter_bits & {random_bits[610:0], random_bits[STRIPE_PIXELS-1:611]}
-                    & {random_bits[102:0], random_bits[STRIPE_PIXELS-1:103]};
-        px_hit <= px_always | (px_half & random_bits) | (px_quarter & quarter_bits)
-                | (px_sparse & sparse_bits) | px_once;
-      end
-      default: px_hit <= px_once;
-    endcase
     px_once = '0;
-
-    if (phase_toggle)
-      px_phase <= next_edge[0] ? phase_base : ~phase_base;
-    else
-      px_phase <= phase_base ^ {(PHASE_WIDTH/32){$urandom}};
   end
 
   // keep the reference state of the tiles and the time base
@@ -1329,17 +1369,20 @@ module stripe_tb;
     end
   end
 
+  // The open gates of scan shift load arbitrary words, so the output link goes unread until both domains are reset.
+  bit outputs_unchecked = 1'b0;
+
   always @(posedge link_clk) begin
     reset_watch();
 
-    if (seen_valid && olink_ready) begin
+    if (seen_valid && olink_ready && !outputs_unchecked) begin
       if (first_word_after < 0.0)
         first_word_after = $realtime;
       receive_word(seen_data);
     end
 
     // check valid/ready rules on the output link
-    if (previous_valid && !previous_ready && core_rst_n && link_rst_n &&
+    if (previous_valid && !previous_ready && core_rst_n && link_rst_n && !outputs_unchecked &&
         $realtime > reset_activity + RECOVER_NS) begin
       if (!seen_valid)
         fail("olink_valid falls without a transfer");
@@ -2086,6 +2129,81 @@ module stripe_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  task automatic stop_clocks();
+    core_clock_stop = 1'b1;
+    link_clock_stop = 1'b1;
+    wait (core_clock_stopped && link_clock_stopped);
+    #1.0;
+  endtask
+
+  // Restart both clocks with the link clock at its usual offset behind the core clock.
+  task automatic start_clocks(real core_ns, real link_ns);
+    core_run_ns = core_ns;
+    link_run_ns = link_ns;
+    edge_base = core_edge;
+    edge_base_ns = $realtime;
+    core_clock_stop = 1'b0;
+    #(LINK_OFFSET_NS);
+    link_clock_stop = 1'b0;
+  endtask
+
+  // Shift with the pixel, time-base and scan inputs moving, then leave shift as the integration notes describe.
+  task automatic scan_shift(string name, bit mode, bit shift, int cycles);
+    logic [31:0] held [$];
+    stop_clocks();
+    model_live = 1'b0;
+    epoch_ready = 1'b0;
+    outputs_unchecked = 1'b1;
+    test_mode = mode;
+    scan_en = shift;
+    shift_stimulus = 1'b1;
+    #1.0;
+    note($sformatf("%s high, both clocks at %0.0f ns: %0d cycles with moving pixel, time-base and scan inputs",
+                   name, SHIFT_PERIOD_NS, cycles));
+    start_clocks(SHIFT_PERIOD_NS, SHIFT_PERIOD_NS);
+    tick(cycles);
+
+    // stop the clocks and return every test input to 0
+    stop_clocks();
+    shift_stimulus = 1'b0;
+    px_mode = PX_OFF;
+    shot_period = 0;
+    px_hit = '0;
+    px_phase = '0;
+    tb_shot = 1'b0;
+    tb_frame = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #1.0;
+    note($sformatf("%s low again, clocks at their functional periods: both domains reset", name));
+    start_clocks(core_period_ns, LINK_PERIOD_NS);
+    pulse_reset(1'b1, 12, held);
+    pulse_reset(1'b0, 12, held);
+    outputs_unchecked = 1'b0;
+  endtask
+
+  // Run traffic, shift, and check one frame after the resets with every check on.
+  task automatic shift_case(string name, bit mode, bit shift);
+    int key;
+    note($sformatf("traffic before a scan shift with %s high: shot period 5, olink_ready high", name));
+    ready_mode = READY_HIGH;
+    traffic(6, 8, 10, 16, 5);
+    for (int f = 0; f < 5; f++) begin
+      tick(249);
+      frame_end();
+    end
+    tick(250);
+    scan_shift(name, mode, shift, 600);
+    traffic(6, 8, 10, 16, 96);
+    tick(200);
+    frame_end();
+    key = accepted;
+    tick(299);
+    frame_end();
+    expect_checked(key, $sformatf("traffic after a scan shift with %s high", name));
+  endtask
+
   // check that every gate was watched and seen with its enable low in a window
   task automatic check_gate_cover();
     note($sformatf("clock gates: %0d watched, %0d with their enable low at a window edge, %0d edges blocked",
@@ -2122,6 +2240,11 @@ module stripe_tb;
     tick(299);
     frame_end();
     expect_checked(key, "traffic after the gate windows");
+
+    // shift with the functional inputs moving
+    shift_case("scan_en and test_mode", 1'b1, 1'b1);
+    shift_case("scan_en", 1'b0, 1'b1);
+    shift_case("test_mode", 1'b1, 1'b0);
     drain();
     check_gate_cover();
   endtask
@@ -2752,7 +2875,7 @@ module stripe_tb;
         test_random();
       end
       "scan_gate": begin
-        watchdog_ns = 20000.0;
+        watchdog_ns = 60000.0;
         test_scan_gate();
       end
       default: fail($sformatf("unknown test %s", test_name));
