@@ -1,6 +1,8 @@
 // Asynchronous FIFO
 
-module tdcr_async_fifo #(
+module tdcr_async_fifo
+  import tdcr_pkg::*;
+#(
   parameter int WIDTH = 128,
   parameter int DEPTH = 8,
   parameter bit GATE_WRITE = 1'b1,
@@ -223,9 +225,44 @@ module tdcr_async_fifo #(
     end
   end
 
+  // The assertions hold in functional operation only. They start at the
+  // first reset and stop while a test input is high, because shift loads
+  // arbitrary state, and start again at the first reset that follows the
+  // reset tree's shifted bits. The flags are set in an assertion's pass
+  // action, which synthesis skips with the assertions, so they add no logic.
+  logic write_checking = 1'b0;
+  int unsigned write_functional_cycles = CHECK_FLUSH_CYCLES;
+
+  assert property (@(posedge write_clk) 1'b1) begin
+    if (test_enable) begin
+      write_checking = 1'b0;
+      write_functional_cycles = 0;
+    end else begin
+      if (!write_reset_n && write_functional_cycles >= CHECK_FLUSH_CYCLES)
+        write_checking = 1'b1;
+      if (write_functional_cycles < CHECK_FLUSH_CYCLES)
+        write_functional_cycles++;
+    end
+  end
+
+  logic read_checking = 1'b0;
+  int unsigned read_functional_cycles = CHECK_FLUSH_CYCLES;
+
+  assert property (@(posedge read_clk) 1'b1) begin
+    if (test_enable) begin
+      read_checking = 1'b0;
+      read_functional_cycles = 0;
+    end else begin
+      if (!read_reset_n && read_functional_cycles >= CHECK_FLUSH_CYCLES)
+        read_checking = 1'b1;
+      if (read_functional_cycles < CHECK_FLUSH_CYCLES)
+        read_functional_cycles++;
+    end
+  end
+
   // pointer invariants
   always_ff @(posedge write_clk) begin
-    if (!write_held) begin
+    if (!write_held && write_checking) begin
       assert (!write || (write_pointer - read_pointer_synced) != FULL_COUNT);
       assert (((write_gray_next ^ write_gray) & ((write_gray_next ^ write_gray) - 1'b1)) == '0);
       assert ((write_pointer - read_pointer_synced) <= FULL_COUNT);
@@ -233,7 +270,7 @@ module tdcr_async_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (!read_held) begin
+    if (!read_held && read_checking) begin
       assert (((read_gray_next ^ read_gray) & ((read_gray_next ^ read_gray) - 1'b1)) == '0);
       assert ((write_pointer_synced - read_pointer) <= FULL_COUNT);
       assert (read_select == DEPTH'(1) << read_pointer[ADDRESS_BITS-1:0]);

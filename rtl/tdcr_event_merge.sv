@@ -5,6 +5,7 @@ module tdcr_event_merge
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic [LANES-1:0] request,
   input  logic [LANES-1:0][EVENT_BITS-1:0] event_word,
   input  logic ev_ready,
@@ -78,16 +79,28 @@ module tdcr_event_merge
     end
   end
 
-  // The assertions wait for the first reset, because the state is arbitrary
-  // until it arrives, and the stripe's reset tree brings it some cycles after
-  // power-up. The flag is set in an assertion's pass action, which synthesis
-  // skips with the assertions, so it adds no logic.
-  logic reset_seen = 1'b0;
+  // The assertions hold in functional operation only. They start at the
+  // first reset and stop while a test input is high, because shift loads
+  // arbitrary state, and start again at the first reset that follows the
+  // reset tree's shifted bits. The flags are set in an assertion's pass
+  // action, which synthesis skips with the assertions, so they add no logic.
+  logic checking = 1'b0;
+  int unsigned functional_cycles = CHECK_FLUSH_CYCLES;
 
-  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+  assert property (@(posedge clk) 1'b1) begin
+    if (test_enable) begin
+      checking = 1'b0;
+      functional_cycles = 0;
+    end else begin
+      if (rst && functional_cycles >= CHECK_FLUSH_CYCLES)
+        checking = 1'b1;
+      if (functional_cycles < CHECK_FLUSH_CYCLES)
+        functional_cycles++;
+    end
+  end
 
   // one grant, and one whenever a lane asks
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) $countones(grant) <= 1);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) request == '0 || $countones(grant) == 1);
+  assert property (@(posedge clk) disable iff (rst || !checking) $countones(grant) <= 1);
+  assert property (@(posedge clk) disable iff (rst || !checking) request == '0 || $countones(grant) == 1);
 
 endmodule

@@ -5,6 +5,7 @@ module tdcr_frame_tracker
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 test_enable,
   input  logic                 frame_accepted,
   input  logic                 frame_blanked,
   input  logic                 frame_ignored,
@@ -154,9 +155,29 @@ module tdcr_frame_tracker
     marker_word[65] = word_blanked;
   end
 
+  // The assertions hold in functional operation only. They start at the
+  // first reset and stop while a test input is high, because shift loads
+  // arbitrary state, and start again at the first reset that follows the
+  // reset tree's shifted bits. The flags are set in an assertion's pass
+  // action, which synthesis skips with the assertions, so they add no logic.
+  logic checking = 1'b0;
+  int unsigned functional_cycles = CHECK_FLUSH_CYCLES;
+
+  assert property (@(posedge clk) 1'b1) begin
+    if (test_enable) begin
+      checking = 1'b0;
+      functional_cycles = 0;
+    end else begin
+      if (!reset_n && functional_cycles >= CHECK_FLUSH_CYCLES)
+        checking = 1'b1;
+      if (functional_cycles < CHECK_FLUSH_CYCLES)
+        functional_cycles++;
+    end
+  end
+
   // invariants of the marker order
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checking) begin
       assert (!marker_taken || marker_request);
       assert (!frame_accepted || !frame_block);
       assert (status_count[0] <= FRAME_STATUSES && status_count[1] <= FRAME_STATUSES);

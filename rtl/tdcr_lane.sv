@@ -250,24 +250,36 @@ module tdcr_lane
 
   assign event_word = status_first ? {1'b1, older} : {1'b0, entry[read_pointer]};
 
-  // The assertions wait for the first reset, because the state is arbitrary
-  // until it arrives, and the stripe's reset tree brings it some cycles after
-  // power-up. The flag is set in an assertion's pass action, which synthesis
-  // skips with the assertions, so it adds no logic.
-  logic reset_seen = 1'b0;
+  // The assertions hold in functional operation only. They start at the
+  // first reset and stop while a test input is high, because shift loads
+  // arbitrary state, and start again at the first reset that follows the
+  // reset tree's shifted bits. The flags are set in an assertion's pass
+  // action, which synthesis skips with the assertions, so they add no logic.
+  logic checking = 1'b0;
+  int unsigned functional_cycles = CHECK_FLUSH_CYCLES;
 
-  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+  assert property (@(posedge clk) 1'b1) begin
+    if (test_enable) begin
+      checking = 1'b0;
+      functional_cycles = 0;
+    end else begin
+      if (rst && functional_cycles >= CHECK_FLUSH_CYCLES)
+        checking = 1'b1;
+      if (functional_cycles < CHECK_FLUSH_CYCLES)
+        functional_cycles++;
+    end
+  end
 
   // queue and status bookkeeping
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill <= FILL_BITS'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || older_valid);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || newer_ahead >= older_ahead);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !older_valid || older_ahead <= fill);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !newer_valid || newer_ahead <= fill);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop_hit && older_valid) || older_ahead != '0);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !pop || request);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(close_status && close_blank));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) status_first == (older_valid && older_ahead == '0));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_ready == (fill != '0));
+  assert property (@(posedge clk) disable iff (rst || !checking) fill <= FILL_BITS'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checking) !newer_valid || older_valid);
+  assert property (@(posedge clk) disable iff (rst || !checking) !newer_valid || newer_ahead >= older_ahead);
+  assert property (@(posedge clk) disable iff (rst || !checking) !older_valid || older_ahead <= fill);
+  assert property (@(posedge clk) disable iff (rst || !checking) !newer_valid || newer_ahead <= fill);
+  assert property (@(posedge clk) disable iff (rst || !checking) !(pop_hit && older_valid) || older_ahead != '0);
+  assert property (@(posedge clk) disable iff (rst || !checking) !pop || request);
+  assert property (@(posedge clk) disable iff (rst || !checking) !(close_status && close_blank));
+  assert property (@(posedge clk) disable iff (rst || !checking) status_first == (older_valid && older_ahead == '0));
+  assert property (@(posedge clk) disable iff (rst || !checking) queue_ready == (fill != '0));
 
 endmodule

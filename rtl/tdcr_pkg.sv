@@ -19,6 +19,12 @@ package tdcr_pkg;
   localparam int TILE_INDEX_BITS = 3;
   localparam int SCAN_CHAINS = 8;
 
+  // Core and link edges after a test input falls before a reset starts the
+  // design's assertions again. The deepest reset path holds 6 registers
+  // (synchroniser, tree and the tile's pin register), and their shifted bits
+  // must be out first.
+  localparam int CHECK_FLUSH_CYCLES = 8;
+
   // time base
   localparam int COARSE_BITS = 16;
   localparam int TIME_BITS = COARSE_BITS + PHASE_BITS;

@@ -439,22 +439,34 @@ module tdcr_ranker
     bind_pixel <= next_pixel;
   end
 
-  // The assertions wait for the first reset, because the state is arbitrary
-  // until it arrives, and the stripe's reset tree brings it some cycles after
-  // power-up. The flag is set in an assertion's pass action, which synthesis
-  // skips with the assertions, so it adds no logic.
-  logic reset_seen = 1'b0;
+  // The assertions hold in functional operation only. They start at the
+  // first reset and stop while a test input is high, because shift loads
+  // arbitrary state, and start again at the first reset that follows the
+  // reset tree's shifted bits. The flags are set in an assertion's pass
+  // action, which synthesis skips with the assertions, so they add no logic.
+  logic checking = 1'b0;
+  int unsigned functional_cycles = CHECK_FLUSH_CYCLES;
 
-  assert property (@(posedge clk) 1'b1) if (rst) reset_seen = 1'b1;
+  assert property (@(posedge clk) 1'b1) begin
+    if (test_enable) begin
+      checking = 1'b0;
+      functional_cycles = 0;
+    end else begin
+      if (rst && functional_cycles >= CHECK_FLUSH_CYCLES)
+        checking = 1'b1;
+      if (functional_cycles < CHECK_FLUSH_CYCLES)
+        functional_cycles++;
+    end
+  end
 
   // fixed schedule and complete placement
   assert property (@(posedge clk) EXTRACT_STEP + EXTRACT_STEPS <= LOAD_STEP);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !ranking || (step >= STEP_BITS'(1) && step <= STEP_BITS'(REBIND_CYCLES)));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step <= STEP_BITS'(TIE_STEP)) || $countones(selected) + int'(quota) == LANES);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step <= STEP_BITS'(TIE_STEP)) || quota != '0);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step > STEP_BITS'(QUOTA_STEP)) || $countones(split) <= 1);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ranking && step == STEP_BITS'(EXTRACT_STEP)) || $countones(selected) == int'(lanes_used));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !rebind || selected == '0);
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !accept || selected == '0);
+  assert property (@(posedge clk) disable iff (rst || !checking) !ranking || (step >= STEP_BITS'(1) && step <= STEP_BITS'(REBIND_CYCLES)));
+  assert property (@(posedge clk) disable iff (rst || !checking) !(ranking && step <= STEP_BITS'(TIE_STEP)) || $countones(selected) + int'(quota) == LANES);
+  assert property (@(posedge clk) disable iff (rst || !checking) !(ranking && step <= STEP_BITS'(TIE_STEP)) || quota != '0);
+  assert property (@(posedge clk) disable iff (rst || !checking) !(ranking && step > STEP_BITS'(QUOTA_STEP)) || $countones(split) <= 1);
+  assert property (@(posedge clk) disable iff (rst || !checking) !(ranking && step == STEP_BITS'(EXTRACT_STEP)) || $countones(selected) == int'(lanes_used));
+  assert property (@(posedge clk) disable iff (rst || !checking) !rebind || selected == '0);
+  assert property (@(posedge clk) disable iff (rst || !checking) !accept || selected == '0);
 
 endmodule

@@ -309,6 +309,7 @@ module tdcr_stripe
   tdcr_frame_tracker u_tracker (
     .clk(core_clk),
     .reset_n(core_reset_head_n[HEAD_TIMEBASE]),
+    .test_enable(test_enable),
     .frame_accepted(frame),
     .frame_blanked(blank),
     .frame_ignored(frame_ignored),

@@ -177,6 +177,7 @@ module tdcr_tile
   tdcr_event_merge u_merge (
     .clk(core_clk),
     .rst(rst),
+    .test_enable(test_enable),
     .request(request),
     .event_word(event_word),
     .ev_ready(ev_ready),
