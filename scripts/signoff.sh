@@ -55,19 +55,22 @@ tile_checks=$!
 step_after tile-build stripe-build make stripe-final stripe-gds stripe-pictures
 wait "$tile_checks"
 
-# Run the stripe's sign-off beside its own simulations and flat timing,
-# which need only the final databases. IR, its maps and the other reports
-# read the sign-off run's results, so they follow it.
+# Run the stripe's sign-off beside its own simulations, which need only
+# the final databases. Flat timing, IR, its maps and the other reports read
+# the netlists and parasitics that the sign-off run writes into a folder it
+# empties first, so they start once it has ended.
 {
     step_after stripe-build own-scan-stripe make own-scan-stripe
     step_after stripe-build own-xcheck-stripe make own-xcheck-stripe
-    step_after stripe-build own-flat-timing make own-flat-timing
 } &
 stripe_checks=$!
 step_after stripe-build stripe-signoff signoff run -j 12 --record signoff/stripe.toml
 wait "$stripe_checks"
+step_after stripe-build own-flat-timing make own-flat-timing &
+flat_timing=$!
 step_after stripe-build own-reports make -k own-slvt own-outline own-channels own-ir own-ir-maps
 step_after stripe-build handoff make handoff
+wait "$flat_timing"
 
 # verdicts
 for level in tile stripe; do
