@@ -371,10 +371,31 @@ Resets
 
 ``core_rst_n`` and ``link_rst_n`` are asynchronous and active low. Each passes
 a synchroniser in its own domain and a register tree of equal depth, so its
-whole domain, tiles included, leaves reset at the same edge. Hold each low for
-at least two periods of its own clock. Both clocks must run while either
-reset is asserted, because the FIFOs between the domains empty through a
-handshake between the clocks.
+whole domain, tiles included, leaves reset at the same edge. Both clocks must
+run while either reset is asserted, because the FIFOs between the domains
+empty through a handshake between the clocks.
+
+A pin blocks the link ports only some edges after it falls (see
+:doc:`interface`, Resets of the stripe): ``core_rst_n`` after 7 core edges and
+then 4 link edges, ``link_rst_n`` after 5 link edges, each edge count one
+higher when a synchroniser misses the change. A shorter pulse acts wholly
+after its release and clears the words that the ports took in the meantime.
+Hold the pins low for at least these times, which add two core edges and one
+link edge of margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - Least low time
+     - At 1.0 and 1.6 ns
+   * - ``core_rst_n``
+     - 10 periods of ``core_clk`` and then 6 of ``link_clk``
+     - 19.6 ns
+   * - ``link_rst_n``
+     - 8 periods of ``link_clk``
+     - 12.8 ns
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +427,9 @@ resume from. The edges at which each port is blocked and released are in
 To start the stripe:
 
 #. Run ``core_clk`` and ``link_clk``.
-#. Hold ``core_rst_n`` and ``link_rst_n`` low for at least two periods of
-   their own clocks, then release them in either order.
+#. Hold ``core_rst_n`` and ``link_rst_n`` low for at least their least low
+   times, then release them in either order. ``olink_valid`` and
+   ``dlink_ready`` are defined from the 5th link edge after both are low.
 #. Wait for ``dlink_ready`` to rise. It stays low until both domains are out
    of reset and the configuration FIFO has left its handshake.
 #. Send the configuration packets. They reach the shadow registers at their
@@ -460,8 +482,9 @@ To shift:
    chain, 7,351, applying a bit to each ``scan_in`` and reading each
    ``scan_out`` at every edge.
 #. Stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both
-   domains before you return to functional operation, because the shifted
-   state is arbitrary.
+   domains for at least their least low times before you return to functional
+   operation, because the shifted state is arbitrary. The ports carry shifted
+   state until the resets have blocked them, so ignore ``olink`` until then.
 
 The SDFHx1 flip-flop has only an inverted output, so each flip-flop inverts
 the bit that it passes on, and a bit leaves a chain inverted when the chain

@@ -437,12 +437,57 @@ register of the domain, tiles included, at the same edge.
   are emptied through the handshake. The decoder's receiving stage loses the
   packet that it was assembling and any held words. A packet that has passed its check is still
   issued in full, with its commit.
-* While either side of a FIFO is held, ``olink_valid`` and ``dlink_ready`` are
-  0, and the core side sees the output FIFO as full, so the packer holds and
-  the lanes drop and count their hits.
+* Once the handshake has reached the link halves, ``olink_valid`` and
+  ``dlink_ready`` are 0 until the FIFOs leave reset, and the core side sees the
+  output FIFO as full, so the packer holds and the lanes drop and count their
+  hits.
 * Each FIFO leaves reset only when both of its halves are held and both
-  pointers are 0. A word offered at the first edge after the link side leaves
-  reset is accepted.
+  pointers are 0.
+
+Both resets are synchronous, so a pin change acts some edges later. The table
+counts edges from the pin change. The edge that first samples a change is
+uncertain by one for each synchroniser, so each edge in the table can come one
+later. With the integration notes' least low time, both ports are blocked
+before the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Pin change
+     - ``dlink_ready``
+     - ``olink_valid``
+   * - ``core_rst_n`` falls
+     - 0 from the 4th link edge after the 7th core edge
+     - 0 from the same edge
+   * - ``core_rst_n`` rises
+     - 1 from the 5th link edge after the 7th core edge
+     - 1 from the same edge at the earliest, once a word has been written
+   * - ``link_rst_n`` falls
+     - 0 from the 5th link edge
+     - 0 from the 5th link edge
+   * - ``link_rst_n`` rises
+     - 1 from the 6th link edge
+     - 1 once the core side has written a word after the handshake, about 11
+       link edges at the earliest
+
+After ``core_rst_n`` rises, the core domain first takes ``tb_shot``,
+``tb_frame``, the pixel inputs and configuration writes at the 6th core edge
+after the first edge that follows the release.
+
+Words that cross a port between a pin's fall and the port's block:
+
+* ``dlink`` words taken after ``core_rst_n`` falls are cleared with the
+  configuration FIFO and are never decoded.
+* ``dlink`` words taken after ``link_rst_n`` falls can be read by the core side
+  before the handshake holds it, so each is either decoded or cleared, and the
+  order is free. A packet whose last word is among them can therefore be
+  committed or lost. Send the packet again from its header after the reset.
+* ``olink`` goes on carrying words of the stream from before the reset until
+  ``olink_valid`` falls, and no word is withdrawn before then.
+
+At power-up, ``olink_valid`` and ``dlink_ready`` are defined only from the 5th
+link edge after both pins are low.
 
 Test inputs of the stripe
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,7 +527,7 @@ position of the failed packet                    words from the link
 link reset while held words are read             held words and the packet being received lost;
                                                  a packet being issued still issued with its commit
 core reset while held words are read             held words, the packet and its issue lost
-word offered at the first edge after a reset     accepted and hunted
+word offered at the first edge after a reset     waits for ``dlink_ready``, then taken and hunted
 word offered while held words are read           waits in the FIFO; accepted at the edge after the
                                                  last held word is read, or after the issue and
                                                  its rotation when that word passes a packet

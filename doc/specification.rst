@@ -664,9 +664,10 @@ a request and holds it until the other domain acknowledges it through a
 synchroniser of that domain. Each half of a FIFO stays in reset while its own
 reset, the request or the acknowledge is active. No pointer is cleared until
 both halves are held, and neither half leaves reset before both pointers are
-back at 0. While either half is held, ``olink_valid`` and ``dlink_ready`` are 0 and
-the core side sees the output FIFO as full. Both clocks must run for the
-handshake to finish.
+back at 0. From the edge at which the handshake reaches the link halves until
+the FIFOs leave reset, ``olink_valid`` and ``dlink_ready`` are 0 and the core
+side sees the output FIFO as full. Both clocks must run for the handshake to
+finish.
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +693,17 @@ with them. A link reset empties the output FIFO and loses the words in it.
 While it lasts, the packer holds and the lanes drop and count. The edges at
 which each port is blocked and released are in :doc:`interface` (Resets of the
 stripe).
+
+A pin change reaches the core domain through 6 registers (two synchroniser
+stages, root, branch, head feed and head, or the tile's pin register in place
+of the head) and the link domain through 4 (two synchroniser stages, root and
+leaf). A core reset reaches the link halves of the FIFOs one core edge later
+through the request and then a two-stage synchroniser and two registers of the
+link domain, which at 1.0 and 1.6 ns blocks ``dlink_ready`` 10.8 to 13.4 ns
+after ``core_rst_n`` falls. A pulse shorter than that path acts wholly after
+its release and clears what the ports took in the meantime. No synchronous
+reset can block a port sooner, so the integration notes give each pin a least
+low time that covers the path with a margin.
 
 Ordering model
 --------------
