@@ -272,8 +272,9 @@ A ``tb_frame`` sampled at edge *s* reaches every tile at edge
 
 Frame markers must be at least 256 cycles apart. The stripe accepts a
 ``tb_frame`` only if at least 256 cycles have passed since the last accepted
-one; an earlier one is ignored, and the marker word of the current frame
-flags it. The tiles therefore never see a marker while ranking.
+one; an earlier one is ignored, and the marker word of the frame that the last
+accepted marker started flags it, also in the 42 cycles in which the tiles
+still route the frame before it. The tiles therefore never see a marker while ranking.
 
 Frame markers and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,12 +286,13 @@ marker word of frame *f* to the output, behind every event of frame *f*.
 
 When the stripe accepts the frame-end marker of frame *f*, it blanks frame
 *f* + 1 (``tb_blank`` = 1 to every tile) if the marker word of frame *f* - 1
-has not yet been written. Frame 0 is never blanked, and the first marker after
-reset is accepted. A blanked frame owes no status, and its marker word is
+has not yet been written. Frames 0 and 1 are never blanked, and the first marker
+after reset is accepted. A blanked frame owes no status, and its marker word is
 written once the frame has ended and the marker of the frame before it has
 been written, with its blanked flag set.
 
-The stripe keeps at most 8 frames whose marker words are unwritten. While 8
+The stripe keeps at most 8 ended frames whose marker words are unwritten,
+besides the frame in progress. While 8
 are outstanding, a ``tb_frame`` is ignored and flagged like one that comes too
 early. Together these rules give the following guarantees, which the bench
 checks:
@@ -421,6 +423,10 @@ Address Name               Bits    Default   Function
 ======= ================== ======= ========= ==============================================
 0x00    ``FLUSH_TIMEOUT``  [7:0]   16        core cycles before a partial word is written; 0 acts as 1
 ======= ================== ======= ========= ==============================================
+
+The packer compares the age of a partial word's first slot with the
+``FLUSH_TIMEOUT`` in force, so a value committed while a partial word waits
+applies at once, also to that word.
 
 Resets of the stripe
 ~~~~~~~~~~~~~~~~~~~~

@@ -90,7 +90,8 @@ the rest as figures (see Bench figures).
    * - frame-end marker to new binding
      - at most 48 cycles from the stripe port
    * - output slot fill
-     - at least 98% while ``olink_ready`` is high in the sustained run
+     - at least 98% while ``olink_ready`` is high in the sustained run, whose
+       peak-load frames are 1,000 cycles apart
 
 The tile
 --------
@@ -452,7 +453,8 @@ per cycle. The lanes of the stripe exceed the link at any shot period shorter
 than 96 / 2.5 = 38.4 ns, and the lanes of one tile exceed its link below 12
 ns. Beyond those points the lanes drop and count. The packer is fed at 4
 events per ns against the 2.5 that leave, so words are full under load, and
-only marker words and timed-out partial words leave slots empty.
+only marker words and timed-out partial words leave slots empty, as long as
+no frame is blanked (see Back-pressure and blanking).
 
 The output FIFO must keep the link busy across the round trip of its
 Gray-coded pointers. A two-stage synchroniser takes up to three periods of the
@@ -594,8 +596,11 @@ words again. Counting the worst choice of headers and lengths over every word
 gives at most 17 *N* cycles away from the link for a failed packet of *N* data
 words, the issue of any packet that passes among them included, so 272 cycles
 at *N* = 16. A stream in which every packet of *N* data words fails and no
-data word is a valid header costs *N* + 19 core cycles a packet, against
-*N* + 2 link cycles of 1.6 ns to send it. Whatever the words, each failure
+data word is a valid header costs *N* + 19 cycles of the decoder a packet,
+against *N* + 2 link cycles of 1.6 ns to send it. At the ``dlink`` port such a
+stream is slower once *N* + 2 exceeds the configuration FIFO's 8 words,
+because the FIFO fills during the 17 cycles of re-reading and ``dlink_ready``
+stays low until the decoder takes words again. Whatever the words, each failure
 adds at most 17 cycles and takes a header position of its own, each position
 is hunted at most once, and each packet that passes adds at most 18 cycles of
 issue and rotation and uses at least 3 words. A stream therefore costs at most
@@ -625,6 +630,16 @@ status. Its drops go into the lane's next status, which is flagged as spanning
 a blanked frame. The marker word of a blanked frame is written right after the
 marker word of the frame before it, with its blanked flag set.
 
+Blanking also happens with ``olink_ready`` high, under sustained overload
+with every lane busy. At full load each lane gets 1/96 of the link (1/160 at
+``LANES`` = 20), and its status waits behind its four queued hits. When the
+markers come closer than about 300 cycles (400 at ``LANES`` = 20), the
+statuses of frame *f* - 1 have not all arrived when the marker of frame *f* is
+accepted, so frame *f* + 1 is blanked. A blanked frame queues nothing and the
+link idles, so every other frame is blanked and the slot fill falls to about
+70%. The 98% target therefore holds for the sustained run's marker spacing of
+1,000 cycles.
+
 The rule gives two bounds, which the stripe bench checks.
 
 * A lane never holds more than two pending statuses. Frame *f* + 2 owes a
@@ -642,8 +657,9 @@ Ignored markers
 ~~~~~~~~~~~~~~~
 
 A ``tb_frame`` that arrives less than 256 cycles after the last accepted one
-is ignored by the stripe and flagged in the marker word of the frame then in
-progress. A strobe held high for two cycles is therefore one marker and one
+is ignored by the stripe and flagged in the marker word of the frame that the
+last accepted marker started, also in the 42 cycles in which the tiles still
+route the frame before it. A strobe held high for two cycles is therefore one marker and one
 ignored marker. The tiles do not see a marker while they rank. If you drive a
 tile alone, it ignores a marker that arrives in the 36 edges after the one it
 accepted.
@@ -1364,7 +1380,7 @@ Bench figures
      - stripe
      - at least 98
      - share of output slots that carry an event while ``olink_ready`` is high
-       in the sustained run
+       in the sustained run, whose peak-load frames are 1,000 cycles apart
    * - ``FIGURE power_from_ns``
      - both
      -
