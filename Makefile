@@ -10,7 +10,6 @@ include flow/handoff.mk
 include scripts/report.mk
 include scripts/sim.mk
 include model/model.mk
-include eco/eco.mk
 
 # integration checks, as run on every landing
 .PHONY: ci

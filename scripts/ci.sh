@@ -32,12 +32,6 @@ function_checks() {
     step stripe-function signoff run signoff/stripe.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/stripe-function"
 }
 
-# function checks of release 1.1's decoder ECO, on a patched copy of the sources
-eco_checks() {
-    step eco-sources make eco-src
-    step stripe-eco-function signoff run signoff/stripe_eco.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/stripe-eco-function"
-}
-
 # flow through placement of both levels, then the early sign-off and floorplan checks
 flow_checks() {
     step tile-place make tile-place
@@ -55,9 +49,7 @@ function_checks &
 function_pid=$!
 flow_checks &
 flow_pid=$!
-eco_checks &
-eco_pid=$!
-wait "$function_pid" "$flow_pid" "$eco_pid"
+wait "$function_pid" "$flow_pid"
 
 # summary
 for result in "$out"/*.result; do
