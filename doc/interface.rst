@@ -272,8 +272,9 @@ A ``tb_frame`` sampled at edge *s* reaches every tile at edge
 
 Frame markers must be at least 256 cycles apart. The stripe accepts a
 ``tb_frame`` only if at least 256 cycles have passed since the last accepted
-one; an earlier one is ignored, and the marker word of the current frame
-flags it. The tiles therefore never see a marker while ranking.
+one; an earlier one is ignored, and the marker word of the frame that the last
+accepted marker started flags it, also in the 42 cycles in which the tiles
+still route the frame before it. The tiles therefore never see a marker while ranking.
 
 Frame markers and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,12 +286,13 @@ marker word of frame *f* to the output, behind every event of frame *f*.
 
 When the stripe accepts the frame-end marker of frame *f*, it blanks frame
 *f* + 1 (``tb_blank`` = 1 to every tile) if the marker word of frame *f* - 1
-has not yet been written. Frame 0 is never blanked, and the first marker after
-reset is accepted. A blanked frame owes no status, and its marker word is
+has not yet been written. Frames 0 and 1 are never blanked, and the first marker
+after reset is accepted. A blanked frame owes no status, and its marker word is
 written once the frame has ended and the marker of the frame before it has
 been written, with its blanked flag set.
 
-The stripe keeps at most 8 frames whose marker words are unwritten. While 8
+The stripe keeps at most 8 ended frames whose marker words are unwritten,
+besides the frame in progress. While 8
 are outstanding, a ``tb_frame`` is ignored and flagged like one that comes too
 early. Together these rules give the following guarantees, which the bench
 checks:
@@ -422,6 +424,10 @@ Address Name               Bits    Default   Function
 0x00    ``FLUSH_TIMEOUT``  [7:0]   16        core cycles before a partial word is written; 0 acts as 1
 ======= ================== ======= ========= ==============================================
 
+The packer compares the age of a partial word's first slot with the
+``FLUSH_TIMEOUT`` in force, so a value committed while a partial word waits
+applies at once, also to that word.
+
 Resets of the stripe
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -437,12 +443,57 @@ register of the domain, tiles included, at the same edge.
   are emptied through the handshake. The decoder's receiving stage loses the
   packet that it was assembling and any held words. A packet that has passed its check is still
   issued in full, with its commit.
-* While either side of a FIFO is held, ``olink_valid`` and ``dlink_ready`` are
-  0, and the core side sees the output FIFO as full, so the packer holds and
-  the lanes drop and count their hits.
+* Once the handshake has reached the link halves, ``olink_valid`` and
+  ``dlink_ready`` are 0 until the FIFOs leave reset, and the core side sees the
+  output FIFO as full, so the packer holds and the lanes drop and count their
+  hits.
 * Each FIFO leaves reset only when both of its halves are held and both
-  pointers are 0. A word offered at the first edge after the link side leaves
-  reset is accepted.
+  pointers are 0.
+
+Both resets are synchronous, so a pin change acts some edges later. The table
+counts edges from the pin change. The edge that first samples a change is
+uncertain by one for each synchroniser, so each edge in the table can come one
+later. With the integration notes' least low time, both ports are blocked
+before the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Pin change
+     - ``dlink_ready``
+     - ``olink_valid``
+   * - ``core_rst_n`` falls
+     - 0 from the 4th link edge after the 7th core edge
+     - 0 from the same edge
+   * - ``core_rst_n`` rises
+     - 1 from the 5th link edge after the 7th core edge
+     - 1 from the same edge at the earliest, once a word has been written
+   * - ``link_rst_n`` falls
+     - 0 from the 5th link edge
+     - 0 from the 5th link edge
+   * - ``link_rst_n`` rises
+     - 1 from the 6th link edge
+     - 1 once the core side has written a word after the handshake, about 11
+       link edges at the earliest
+
+After ``core_rst_n`` rises, the core domain first takes ``tb_shot``,
+``tb_frame``, the pixel inputs and configuration writes at the 6th core edge
+after the first edge that follows the release.
+
+Words that cross a port between a pin's fall and the port's block:
+
+* ``dlink`` words taken after ``core_rst_n`` falls are cleared with the
+  configuration FIFO and are never decoded.
+* ``dlink`` words taken after ``link_rst_n`` falls can be read by the core side
+  before the handshake holds it, so each is either decoded or cleared, and the
+  order is free. A packet whose last word is among them can therefore be
+  committed or lost. Send the packet again from its header after the reset.
+* ``olink`` goes on carrying words of the stream from before the reset until
+  ``olink_valid`` falls, and no word is withdrawn before then.
+
+At power-up, ``olink_valid`` and ``dlink_ready`` are defined only from the 5th
+link edge after both pins are low.
 
 Test inputs of the stripe
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,7 +533,7 @@ position of the failed packet                    words from the link
 link reset while held words are read             held words and the packet being received lost;
                                                  a packet being issued still issued with its commit
 core reset while held words are read             held words, the packet and its issue lost
-word offered at the first edge after a reset     accepted and hunted
+word offered at the first edge after a reset     waits for ``dlink_ready``, then taken and hunted
 word offered while held words are read           waits in the FIFO; accepted at the edge after the
                                                  last held word is read, or after the issue and
                                                  its rotation when that word passes a packet
