@@ -39,6 +39,18 @@ module stripe_tb;
   localparam int QUIET_CYCLES = 64;
   localparam int BLANK_WORDS = OUT_FIFO_DEPTH + 6;
 
+  // Least low time of each reset pin, in periods of each clock, and the edges after a pin change at which the link
+  // ports are blocked and opened. Each edge can come one later for every synchroniser on the path.
+  localparam int CORE_LEAST_CORE_PERIODS = 10;
+  localparam int CORE_LEAST_LINK_PERIODS = 6;
+  localparam int LINK_LEAST_LINK_PERIODS = 8;
+  localparam int CORE_PATH_CORE_EDGES = 7;
+  localparam int CORE_BLOCK_LINK_EDGES = 4;
+  localparam int CORE_OPEN_LINK_EDGES = 5;
+  localparam int LINK_BLOCK_LINK_EDGES = 5;
+  localparam int LINK_OPEN_LINK_EDGES = 6;
+  localparam int POWER_UP_LINK_EDGES = 5;
+
   // count the clock gates
   localparam int TILE_GATES = 61;
   localparam int SPINE_GATES = 60;
@@ -171,6 +183,12 @@ module stripe_tb;
   end
 
   longint core_edge = 0;
+  longint link_edge = 0;
+
+  // keep the times of recent edges of both clocks
+  localparam int EDGE_RING = 128;
+  real core_edge_at [EDGE_RING];
+  real link_edge_at [EDGE_RING];
 
   // Edge times count from the last restart of the core clock at its functional period.
   longint edge_base = 0;
@@ -350,7 +368,7 @@ module stripe_tb;
   longint dlink_accepted = 0;
   longint dlink_since_reset = 0;
   real dlink_last_accept = 0.0;
-  real dlink_lost_until = 0.0;
+  longint dlink_take_edge = 0;
 
   // count what was checked
   longint frames_checked = 0;
@@ -808,6 +826,7 @@ module stripe_tb;
 
   always @(posedge core_clk) begin
     core_edge++;
+    core_edge_at[core_edge % EDGE_RING] = $realtime;
     if (!core_rst_n) begin
       model_live = 1'b0;
     end else if (!model_live && epoch_ready) begin
@@ -1233,50 +1252,132 @@ module stripe_tb;
     end
   endfunction
 
+  // The open gates of scan shift load arbitrary words, so the output link goes unread until both domains are reset.
+  bit outputs_unchecked = 1'b0;
+
   // sample the link outputs
   logic seen_valid = 1'b0;
   logic seen_ready = 1'b0;
   logic [LINK_BITS-1:0] seen_data = '0;
+  longint seen_edge = 0;
 
   // Read the link outputs well before the edge that acts on them, so that delta order at the edge never matters.
+  // They are the values that the last link edge gave.
   always @(negedge link_clk) begin
     #(0.3);
     seen_valid = olink_valid;
     seen_ready = dlink_ready;
     seen_data = olink_data;
+    seen_edge = link_edge;
   end
 
-  // watch the resets from the link side
-  real core_reset_at = 0.0;
-  real link_reset_at = 0.0;
-  real link_release_at = 0.0;
-  real reset_activity = 0.0;
-  real first_word_after = -1.0;
+  function automatic real least_low_ns(bit core);
+    if (core)
+      return real'(CORE_LEAST_CORE_PERIODS) * core_period_ns + real'(CORE_LEAST_LINK_PERIODS) * LINK_PERIOD_NS;
+    return real'(LINK_LEAST_LINK_PERIODS) * LINK_PERIOD_NS;
+  endfunction
+
+  // index of the last link edge before a time
+  function automatic longint link_edge_before(real at);
+    longint n = link_edge;
+    while (n > 0 && n > link_edge - EDGE_RING + 1 && link_edge_at[n % EDGE_RING] >= at)
+      n--;
+    return n;
+  endfunction
+
+  // window of link edges that follow the n-th and (n+1)-th core edge after a pin change
+  function automatic void core_path_window(longint core_before, int link_edges, output longint low,
+                                           output longint high);
+    low = link_edge_before(core_edge_at[(core_before + CORE_PATH_CORE_EDGES) % EDGE_RING]) + link_edges;
+    high = link_edge_before(core_edge_at[(core_before + CORE_PATH_CORE_EDGES + 1) % EDGE_RING]) + link_edges + 1;
+  endfunction
+
+  // Follow both link ports through each reset: open, blocking from a pin's fall until dlink_ready falls, and
+  // blocked until dlink_ready rises again. The stripe leaves power-up blocked.
+  localparam int PORT_OPEN = 0;
+  localparam int PORT_BLOCKING = 1;
+  localparam int PORT_BLOCKED = 2;
+  int port_state = PORT_BLOCKED;
+  bit port_core = 1'b1;
+  bit port_judged = 1'b0;
+  bit port_strict = 1'b0;
+  bit port_ready_at_fall = 1'b0;
+  bit port_offered = 1'b0;
+  bit port_rise_seen = 1'b0;
+  real port_fall_at = 0.0;
+  real port_rise_at = 0.0;
+  longint port_fall_core = 0;
+  longint port_rise_core = 0;
+  longint port_fall_link = 0;
+  longint port_rise_link = 0;
+  longint block_low = -1;
+  longint block_high = -1;
+  longint block_edge = POWER_UP_LINK_EDGES;
+  longint open_edge = -1;
+  bit open_late_failed = 1'b0;
+  bit blocked_valid_failed = 1'b0;
+  bit window_busy = 1'b0;
+  int window_left = 0;
   bit core_switch_pending = 1'b1;
   bit link_switch_pending = 1'b1;
-  bit core_ready_fell = 1'b1;
-  bit link_ready_fell = 1'b1;
-  int quiet_faults = 0;
+
+  // watch the resets from the link side
+  real link_release_at = 0.0;
+  real first_word_after = -1.0;
+
+  // The port timing is judged only in functional operation, from a pin change with the ports open.
+  function automatic void port_fall(bit core);
+    core_switch_pending |= core;
+    link_switch_pending |= !core;
+    if (port_state != PORT_OPEN) begin
+      port_judged = 1'b0;
+      port_strict = 1'b0;
+      return;
+    end
+    port_state = PORT_BLOCKING;
+    port_core = core;
+    port_judged = !(scan_en || test_mode || outputs_unchecked);
+    port_strict = 1'b0;
+    port_ready_at_fall = seen_ready === 1'b1;
+    port_offered = 1'b0;
+    port_rise_seen = 1'b0;
+    port_fall_at = $realtime;
+    port_fall_core = core_edge;
+    port_fall_link = link_edge;
+    block_low = core ? -1 : link_edge + LINK_BLOCK_LINK_EDGES;
+    block_high = core ? -1 : link_edge + LINK_BLOCK_LINK_EDGES + 1;
+    block_edge = -1;
+    open_edge = -1;
+    open_late_failed = 1'b0;
+    blocked_valid_failed = 1'b0;
+  endfunction
+
+  // A pulse of at least the least low time must block both ports before its release.
+  function automatic void port_rise(bit core);
+    if (port_core != core || port_state == PORT_OPEN || port_rise_seen)
+      return;
+    port_rise_seen = 1'b1;
+    port_rise_at = $realtime;
+    port_rise_core = core_edge;
+    port_rise_link = link_edge;
+    port_strict = $realtime - port_fall_at >= least_low_ns(core) - 0.01;
+    if (port_strict && port_judged && port_state == PORT_BLOCKING)
+      fail($sformatf("%s_rst_n released %0.1f ns after it fell, before dlink_ready fell (least low time %0.1f ns)",
+                     core ? "core" : "link", $realtime - port_fall_at, least_low_ns(core)));
+  endfunction
 
   always @(negedge core_rst_n) begin
-    core_reset_at = $realtime;
-    reset_activity = $realtime;
-    core_switch_pending = 1'b1;
-    core_ready_fell = 1'b0;
-    dlink_lost_until = $realtime + HOLD_NS;
     decoder_busy = 1'b0;
+    port_fall(1'b1);
   end
 
   always @(posedge core_rst_n)
-    reset_activity = $realtime;
+    port_rise(1'b1);
 
   // A link reset loses the output words in flight, so the frames that they can belong to are checked loosely.
   always @(negedge link_rst_n) begin
-    link_reset_at = $realtime;
-    reset_activity = $realtime;
-    link_switch_pending = 1'b1;
-    link_ready_fell = 1'b0;
-    dlink_lost_until = $realtime + HOLD_NS;
+    window_busy = decoder_busy;
+    window_left = decoder_left;
     if (decoder_busy)
       note("link reset drops the packet being received");
     decoder_busy = 1'b0;
@@ -1288,41 +1389,154 @@ module stripe_tb;
     end
     for (int k = 0; k < TILES; k++)
       order_base[k] = order_count[k];
+    port_fall(1'b0);
   end
 
   always @(posedge link_rst_n) begin
     link_release_at = $realtime;
-    reset_activity = $realtime;
     first_word_after = -1.0;
+    port_rise(1'b0);
   end
 
-  function automatic void reset_watch();
-    bit core_held = !core_rst_n && $realtime >= core_reset_at + HOLD_NS;
-    bit link_held = !link_rst_n && $realtime >= link_reset_at + HOLD_NS;
-    if (!seen_ready) begin
-      core_ready_fell = 1'b1;
-      link_ready_fell = 1'b1;
-    end
-    if ((core_held || link_held) && (seen_valid || seen_ready)) begin
-      quiet_faults++;
-      if (quiet_faults <= 3)
-        fail($sformatf("%s reset held, yet olink_valid %0d dlink_ready %0d",
-                       core_held ? "core" : "link", seen_valid, seen_ready));
-    end
-    if (core_switch_pending && $realtime >= core_reset_at + HOLD_NS) begin
+  // Start the reference again once the block ends the stream from before the reset.
+  function automatic void port_switch();
+    if (core_switch_pending) begin
       core_switch_pending = 1'b0;
-      if (!core_ready_fell)
-        fail("dlink_ready stays high after a core reset, so the link side missed it");
-      words_since_reset = 0;
-      dlink_since_reset = 0;
       receive_switch();
     end
-    if (link_switch_pending && $realtime >= link_reset_at + HOLD_NS) begin
-      link_switch_pending = 1'b0;
-      if (!link_ready_fell)
-        fail("dlink_ready stays high after a link reset");
-      words_since_reset = 0;
-      dlink_since_reset = 0;
+    link_switch_pending = 1'b0;
+    words_since_reset = 0;
+    dlink_since_reset = 0;
+  endfunction
+
+  function automatic void port_blocked(longint edge_index);
+    block_edge = edge_index;
+    port_state = PORT_BLOCKED;
+    if (port_judged) begin
+      note($sformatf("link ports blocked at link edge %0d after %s_rst_n fell (%0.1f ns)",
+                     edge_index - port_fall_link, port_core ? "core" : "link",
+                     link_edge_at[edge_index % EDGE_RING] - port_fall_at));
+      if (seen_valid)
+        fail($sformatf("olink_valid stays high at the link edge at which dlink_ready falls after %s_rst_n",
+                       port_core ? "core" : "link"));
+    end
+    port_switch();
+  endfunction
+
+  function automatic void port_opened(longint edge_index);
+    longint low;
+    longint high;
+    port_state = PORT_OPEN;
+    open_edge = edge_index;
+    if (!port_judged || !port_strict)
+      return;
+    if (port_core) begin
+      if (core_edge < port_rise_core + CORE_PATH_CORE_EDGES + 1) begin
+        fail($sformatf("dlink_ready rises %0.1f ns after core_rst_n rises, before the %0dth core edge",
+                       $realtime - port_rise_at, CORE_PATH_CORE_EDGES));
+        return;
+      end
+      core_path_window(port_rise_core, CORE_OPEN_LINK_EDGES, low, high);
+    end else begin
+      low = port_rise_link + LINK_OPEN_LINK_EDGES;
+      high = low + 1;
+    end
+    note($sformatf("link ports open at link edge %0d after %s_rst_n rose, window %0d to %0d",
+                   edge_index - port_rise_link, port_core ? "core" : "link", low - port_rise_link,
+                   high - port_rise_link));
+    if (edge_index < low || edge_index > high)
+      fail($sformatf("dlink_ready rises at link edge %0d after %s_rst_n rose, expected %0d to %0d",
+                     edge_index - port_rise_link, port_core ? "core" : "link", low - port_rise_link,
+                     high - port_rise_link));
+  endfunction
+
+  function automatic void reset_watch();
+    if (port_state == PORT_BLOCKING && block_low < 0 && core_edge >= port_fall_core + CORE_PATH_CORE_EDGES + 1)
+      core_path_window(port_fall_core, CORE_BLOCK_LINK_EDGES, block_low, block_high);
+    if (dlink_valid && port_state == PORT_BLOCKING)
+      port_offered = 1'b1;
+
+    case (port_state)
+      PORT_BLOCKING: begin
+        if (!seen_ready && block_low >= 0 && seen_edge >= block_low) begin
+          if (seen_edge > block_high && port_judged)
+            fail($sformatf("dlink_ready falls at link edge %0d after %s_rst_n fell, expected %0d to %0d",
+                           seen_edge - port_fall_link, port_core ? "core" : "link", block_low - port_fall_link,
+                           block_high - port_fall_link));
+          port_blocked(seen_edge);
+        end else if (!seen_ready) begin
+
+          // Before the path's first edge a falling dlink_ready is flow control, unless the port was idle.
+          if (port_judged && port_ready_at_fall && !port_offered) begin
+            fail($sformatf("dlink_ready falls at link edge %0d after %s_rst_n fell, before the reset can reach it",
+                           seen_edge - port_fall_link, port_core ? "core" : "link"));
+            port_judged = 1'b0;
+          end
+        end else if (block_high >= 0 && seen_edge >= block_high) begin
+          if (port_judged || !(scan_en || test_mode))
+            fail($sformatf("dlink_ready stays high after a %s reset, so the link side missed it",
+                           port_core ? "core" : "link"));
+          port_blocked(seen_edge);
+        end
+      end
+      PORT_BLOCKED: begin
+        if (core_switch_pending || link_switch_pending)
+          port_switch();
+        if (seen_ready) begin
+          if ((!core_rst_n || !link_rst_n) && seen_edge >= block_edge) begin
+            fail($sformatf("dlink_ready rises while %s is low", !core_rst_n ? "core_rst_n" : "link_rst_n"));
+          end else if (seen_edge >= block_edge) begin
+            port_opened(seen_edge);
+          end
+        end else if (seen_edge >= block_edge) begin
+          if (seen_valid === 1'b1 && !outputs_unchecked && !blocked_valid_failed) begin
+            blocked_valid_failed = 1'b1;
+            fail("olink_valid high while the link ports are blocked by a reset");
+          end
+          if (port_judged && port_strict && !open_late_failed) begin
+            longint high = port_core ? -1 : port_rise_link + LINK_OPEN_LINK_EDGES + 1;
+            longint low;
+            if (port_core && core_edge >= port_rise_core + CORE_PATH_CORE_EDGES + 1)
+              core_path_window(port_rise_core, CORE_OPEN_LINK_EDGES, low, high);
+            if (high >= 0 && seen_edge > high) begin
+              open_late_failed = 1'b1;
+              fail($sformatf("dlink_ready still low at link edge %0d after %s_rst_n rose, expected by edge %0d",
+                             seen_edge - port_rise_link, port_core ? "core" : "link", high - port_rise_link));
+            end
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // A word taken between a pin's fall and the block of dlink is cleared after a core reset, and decoded or cleared
+  // after a link reset. A packet that such words could complete leaves its commit unknown.
+  function automatic void window_word(logic [31:0] word);
+    string pin = port_core ? "core_rst_n" : "link_rst_n";
+    bit released = port_rise_seen;
+    if (released && port_strict && port_judged) begin
+      fail($sformatf("dlink word %08h taken %0.1f ns after %s rose, before the block that clears it",
+                     word, $realtime - port_rise_at, pin));
+      return;
+    end
+    if (port_core) begin
+      note($sformatf("dlink word %08h taken %0.1f ns after core_rst_n fell, before dlink_ready fell: cleared",
+                     word, $realtime - port_fall_at));
+      return;
+    end
+    note($sformatf("dlink word %08h taken %0.1f ns after link_rst_n fell, before dlink_ready fell: decoded or cleared",
+                   word, $realtime - port_fall_at));
+    if (!window_busy) begin
+      if (valid_header(word)) begin
+        window_busy = 1'b1;
+        window_left = int'(word[7:0]);
+      end
+    end else if (window_left > 0) begin
+      window_left--;
+    end else begin
+      window_busy = 1'b0;
+      fail("bench: a check word crosses dlink between link_rst_n falling and the block, so its packet's commit is unknown");
     end
   endfunction
 
@@ -1369,10 +1583,17 @@ module stripe_tb;
     end
   end
 
-  // The open gates of scan shift load arbitrary words, so the output link goes unread until both domains are reset.
-  bit outputs_unchecked = 1'b0;
+  // Valid may fall without a transfer only at the edge that blocks the ports, and after the release only for a pulse
+  // shorter than the least low time.
+  function automatic bit withdraw_allowed();
+    if (port_state != PORT_BLOCKED || seen_edge != block_edge)
+      return 1'b0;
+    return !port_rise_seen || link_edge_at[block_edge % EDGE_RING] < port_rise_at || !port_strict;
+  endfunction
 
   always @(posedge link_clk) begin
+    link_edge++;
+    link_edge_at[link_edge % EDGE_RING] = $realtime;
     reset_watch();
 
     if (seen_valid && olink_ready && !outputs_unchecked) begin
@@ -1382,14 +1603,13 @@ module stripe_tb;
     end
 
     // check valid/ready rules on the output link
-    if (previous_valid && !previous_ready && core_rst_n && link_rst_n && !outputs_unchecked &&
-        $realtime > reset_activity + RECOVER_NS) begin
+    if (previous_valid && !previous_ready && !outputs_unchecked && !scan_en && !test_mode && !withdraw_allowed()) begin
       if (!seen_valid)
         fail("olink_valid falls without a transfer");
       else if (seen_data != previous_data)
         fail("olink_data changes while the word waits for olink_ready");
     end
-    previous_valid = seen_valid;
+    previous_valid = seen_valid === 1'b1;
     previous_ready = olink_ready;
     previous_data = seen_data;
 
@@ -1403,8 +1623,11 @@ module stripe_tb;
       dlink_accepted++;
       dlink_since_reset++;
       dlink_last_accept = $realtime;
-      if ($realtime < dlink_lost_until || !core_rst_n || !link_rst_n)
-        note($sformatf("dlink word %08h taken while a reset is pending; it is lost", dlink_data));
+      dlink_take_edge = link_edge;
+      if (port_state == PORT_BLOCKING)
+        window_word(dlink_data);
+      else if (port_state == PORT_BLOCKED)
+        fail($sformatf("dlink word %08h taken while the link ports are blocked", dlink_data));
       else
         decode_word(dlink_data);
     end
@@ -1540,10 +1763,11 @@ module stripe_tb;
       dlink_words.push_back(words[j]);
   endtask
 
-  // Assert a reset between clock edges. One cycle low catches exactly one edge of its own clock.
-  // Words in held are offered while the reset is held and must be taken soon after its release.
-  task automatic pulse_reset(bit core, int cycles, logic [31:0] held [$]);
-    real low_ns = core ? core_period_ns * cycles : LINK_PERIOD_NS * cycles;
+  // Assert a reset between clock edges. One cycle low catches exactly one edge of its own clock. Words in held are
+  // offered while a long reset is held, or else from the release on, and must be taken at the first edge at which
+  // dlink_ready is high again.
+  task automatic pulse_reset_ns(bit core, real low_ns, logic [31:0] held [$]);
+    string pin = core ? "core_rst_n" : "link_rst_n";
     real released;
     longint taken_count = dlink_accepted;
     int saved_period = shot_period;
@@ -1558,8 +1782,7 @@ module stripe_tb;
     end else begin
       link_rst_n = 1'b0;
     end
-    note($sformatf("%s_rst_n asserted for %0d %s cycles", core ? "core" : "link", cycles,
-                   core ? "core" : "link"));
+    note($sformatf("%s low for %0.1f ns (least low time %0.1f ns)", pin, low_ns, least_low_ns(core)));
     if (held.size() > 0 && low_ns > HOLD_NS + 4.0) begin
       #(HOLD_NS + 2.0);
       foreach (held[j])
@@ -1574,20 +1797,37 @@ module stripe_tb;
       link_rst_n = 1'b1;
     released = $realtime;
 
-    // check the word held across the release
+    // offer a short reset's words from the release on
+    if (held.size() > 0 && low_ns <= HOLD_NS + 4.0) begin
+      foreach (held[j])
+        dlink_words.push_back(held[j]);
+      if (!dlink_valid) begin
+        dlink_valid = 1'b1;
+        dlink_data = dlink_words[0];
+        dlink_taken = 1'b0;
+      end
+    end
+
+    // wait for the ports to open
+    while (port_state != PORT_OPEN && $realtime - released < RECOVER_NS)
+      link_tick(1);
+    if (port_state != PORT_OPEN)
+      fail($sformatf("link ports still blocked %0.0f ns after %s rises", RECOVER_NS, pin));
+
+    // check the first word offered after the release
     if (held.size() > 0) begin
       while (dlink_accepted == taken_count && $realtime - released < RECOVER_NS)
         link_tick(1);
       if (dlink_accepted == taken_count)
-        fail($sformatf("dlink word held across the %s reset is not taken within %0.0f ns",
-                       core ? "core" : "link", RECOVER_NS));
+        fail($sformatf("dlink word offered across the release of %s is not taken within %0.0f ns", pin, RECOVER_NS));
+      else if (port_state == PORT_OPEN && dlink_take_edge != open_edge + 1 && dlink_accepted == taken_count + 1)
+        fail($sformatf("first dlink word after %s is taken at link edge %0d, dlink_ready is high from edge %0d",
+                       pin, dlink_take_edge - port_rise_link, open_edge - port_rise_link));
       else
-        note($sformatf("dlink word held across the %s reset is taken %0.1f ns after the release",
-                       core ? "core" : "link", dlink_last_accept - released));
+        note($sformatf("first dlink word after %s is taken %0.1f ns after the release, at the first edge with dlink_ready high",
+                       pin, dlink_last_accept - released));
     end
     tick(1);
-    while ($realtime < dlink_lost_until + 1.0)
-      tick(1);
     if (core) begin
       tick(QUIET_CYCLES);
       if (!model_live)
@@ -1595,6 +1835,15 @@ module stripe_tb;
       shot_period = saved_period;
       px_mode = saved_mode;
     end
+  endtask
+
+  task automatic pulse_reset(bit core, int cycles, logic [31:0] held [$]);
+    pulse_reset_ns(core, core ? core_period_ns * cycles : LINK_PERIOD_NS * cycles, held);
+  endtask
+
+  // hold a pin low for exactly its least low time
+  task automatic least_reset(bit core, logic [31:0] held [$]);
+    pulse_reset_ns(core, least_low_ns(core), held);
   endtask
 
   // dlink_ready returns once both halves of the configuration FIFO have left reset
@@ -1691,6 +1940,56 @@ module stripe_tb;
     tick(50);
     if (dlink_words.size() > 0)
       fail("bench: dlink words left unsent");
+  endtask
+
+  // Offer BIND_THRESHOLD 5 to every tile from a reset's release, then bind a pass in which pixels 0 to 5 of every tile
+  // hit at every sample and pixels 40 to 45 in exactly four. Threshold 5 leaves six lanes of each tile unbound where
+  // any threshold up to 4 binds all twelve, so a lost packet shows in the statuses of the checked frame.
+  task automatic threshold_packet(ref logic [31:0] words [$]);
+    words.delete();
+    packet_words(words, 8'hFF, ADDR_BIND_THRESHOLD, '{32'd5});
+    if (words[0] != 32'hA5FF_0401 || words[2] != 32'hA5FF_0406)
+      fail("bench: the threshold packet is not A5FF0401 00000005 A5FF0406");
+  endtask
+
+  task automatic check_threshold_5(string what);
+    int key;
+    int bound = 0;
+    wait_dlink_idle();
+    traffic_off();
+    frame_end();
+    tick(TB_DEPTH + REBIND_CYCLES + 10);
+    px_always = '0;
+    px_half = '0;
+    px_quarter = '0;
+    px_sparse = '0;
+    for (int k = 0; k < TILES; k++)
+      for (int p = 0; p < 6; p++)
+        px_always[k * PIXELS + p] = 1'b1;
+    px_mode = PX_PROFILE;
+    shot_period = 16;
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < TILES; k++)
+        for (int p = 40; p < 46; p++)
+          px_once[k * PIXELS + p] = 1'b1;
+      tick(10);
+    end
+    tick(MIN_MARKER_SPACING);
+    frame_end();
+    key = accepted;
+    tick(TB_DEPTH + 2);
+    for (int k = 0; k < TILES; k++) begin
+      if (shadow_threshold[k] != 5)
+        fail($sformatf("tile %0d ranks frame %0d with BIND_THRESHOLD %0d, so the packet offered from the release was lost",
+                       k, key, shadow_threshold[k]));
+      for (int i = 0; i < LANES; i++)
+        bound += int'(lane_bound[slot_of(key)][k][i]);
+    end
+    if (bound != 6 * TILES)
+      fail($sformatf("%0d lanes bound in frame %0d, expected %0d under BIND_THRESHOLD 5", bound, key, 6 * TILES));
+    tick(299);
+    frame_end();
+    expect_checked(key, what);
   endtask
 
   task automatic finish_run();
@@ -1938,6 +2237,34 @@ module stripe_tb;
     tick(299);
     frame_end();
     expect_checked(key, "statuses after a core reset in a blanked frame");
+
+    // core_rst_n at its least low time with both FIFOs idle, the threshold packet offered from the release on
+    note("core_rst_n at its least low time with both FIFOs idle, BIND_THRESHOLD 5 offered from the release");
+    traffic_off();
+    frame_end();
+    wait_marker(accepted - 1);
+    tick(100);
+    ready_mode = READY_HIGH;
+    threshold_packet(words);
+    least_reset(1'b1, words);
+    check_threshold_5("BIND_THRESHOLD 5 offered from the release of a least core reset, FIFOs idle");
+
+    // the same in mid-traffic: configuration FIFO at pointer 11, output FIFO full with a word offered
+    note("core_rst_n at its least low time in mid-traffic: configuration FIFO at pointer 11, olink_ready low with a word offered");
+    traffic(12, 8, 10, 16, 16);
+    frame_end();
+    tick(TB_DEPTH + REBIND_CYCLES + 20);
+    ready_mode = READY_LOW;
+    tail.delete();
+    packet_words(tail, 8'hFF, ADDR_BIND_THRESHOLD, '{32'd3});
+    config_pointer_11(tail);
+    tick(100);
+    if (seen_valid !== 1'b1)
+      fail("bench: no output word offered at the core reset");
+    threshold_packet(words);
+    least_reset(1'b1, words);
+    ready_mode = READY_HIGH;
+    check_threshold_5("BIND_THRESHOLD 5 offered from the release of a least core reset in mid-traffic");
     drain();
   endtask
 
@@ -1992,6 +2319,8 @@ module stripe_tb;
     held.delete();
     ready_mode = READY_HIGH;
     pulse_reset(1'b0, 8, held);
+    while (first_word_after < 0.0 && $realtime - link_release_at <= RECOVER_NS)
+      link_tick(1);
     if (first_word_after < 0.0 || first_word_after - link_release_at > RECOVER_NS)
       fail($sformatf("no output word within %0.0f ns after the link reset, with events waiting", RECOVER_NS));
     else
@@ -2080,6 +2409,37 @@ module stripe_tb;
     expect_checked(key, "checked packet issued whole across a link reset");
     drain();
 
+    // link_rst_n at its least low time with both FIFOs idle, the masks clear and threshold 1 before it
+    note("link_rst_n at its least low time with both FIFOs idle, BIND_THRESHOLD 5 offered from the release");
+    send_packet(8'hFF, ADDR_MASK0, '{32'h0, 32'h0, 32'h0, 32'h0, 32'd1, 32'hFFFF});
+    wait_dlink_idle();
+    traffic_off();
+    frame_end();
+    wait_marker(accepted - 1);
+    tick(100);
+    ready_mode = READY_HIGH;
+    threshold_packet(words);
+    least_reset(1'b0, words);
+    check_threshold_5("BIND_THRESHOLD 5 offered from the release of a least link reset, FIFOs idle");
+
+    // the same in mid-traffic: configuration FIFO at pointer 11 after threshold 3, output FIFO full with a word offered
+    note("link_rst_n at its least low time in mid-traffic: configuration FIFO at pointer 11, olink_ready low with a word offered");
+    traffic(12, 8, 10, 16, 16);
+    frame_end();
+    tick(TB_DEPTH + REBIND_CYCLES + 20);
+    ready_mode = READY_LOW;
+    tail.delete();
+    packet_words(tail, 8'hFF, ADDR_BIND_THRESHOLD, '{32'd3});
+    config_pointer_11(tail);
+    tick(100);
+    if (seen_valid !== 1'b1)
+      fail("bench: no output word offered at the link reset");
+    threshold_packet(words);
+    least_reset(1'b0, words);
+    ready_mode = READY_HIGH;
+    check_threshold_5("BIND_THRESHOLD 5 offered from the release of a least link reset in mid-traffic");
+    drain();
+
     // test_mode holds every clock gate open and takes each port reset past its synchroniser. With no traffic and
     // no marker the open gates move no word to the ports, so the resets are checked as in function mode.
     note("test_mode high: a link reset and a core reset, no traffic");
@@ -2094,8 +2454,8 @@ module stripe_tb;
 
     // Leave test mode through a reset of both domains, which returns the registers that the open gates loaded.
     note("test_mode low again: both domains reset, then one checked frame");
-    pulse_reset(1'b1, 12, held);
-    pulse_reset(1'b0, 12, held);
+    least_reset(1'b1, held);
+    least_reset(1'b0, held);
     traffic(6, 8, 10, 16, 96);
     tick(200);
     frame_end();
@@ -2124,8 +2484,8 @@ module stripe_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     note($sformatf("%s low again: both domains reset", name));
-    pulse_reset(1'b1, 12, held);
-    pulse_reset(1'b0, 12, held);
+    least_reset(1'b1, held);
+    least_reset(1'b0, held);
     ready_mode = READY_HIGH;
   endtask
 
@@ -2178,8 +2538,8 @@ module stripe_tb;
     #1.0;
     note($sformatf("%s low again, clocks at their functional periods: both domains reset", name));
     start_clocks(core_period_ns, LINK_PERIOD_NS);
-    pulse_reset(1'b1, 12, held);
-    pulse_reset(1'b0, 12, held);
+    least_reset(1'b1, held);
+    least_reset(1'b0, held);
     outputs_unchecked = 1'b0;
   endtask
 
