@@ -1056,10 +1056,9 @@ Tile
 The tile outline comes from a starting utilisation of 52%, which is low
 because the crossbar is bound by wires. The architecture plan (Floorplan)
 started from about 26,000 instances, 6,100 flip-flops and 20,000 other cells,
-or about 4,000 um2 with the clock tree and repair, which gave a tile of about
-88 x 88 um. The flip-flop estimate in the table follows from the formats. The
-last column gives the count of each unit after scan insertion in the tile flow
-at commit a7f62f4.
+or about 4,000 um2 with the clock tree and repair. The flip-flop estimate in
+the table follows from the formats. The last column gives the flip-flops of
+each unit in the synthesized tile after scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -1117,13 +1116,13 @@ The first synthesis through the flow, at the SS corner with LVT and RVT cells,
 gave 47,645 cells and 6,274 um2 at ``LANES`` = 16, 83% over the plan's
 estimate. ``LANES`` was then set to 12, the accepted value nearest to the
 planned size. At 12 lanes the tile has 40,035 cells and 5,238 um2, of which
-6,817 are flip-flops and 61 are clock gates (commit d14cfb6, which set the
-value). The tile is still about 54% over the estimate. The bulk of the excess
-is the crossbar's one-hot select terms, the lanes, and the inverters that the
-flip-flops bring, because the kit's flip-flops have only an inverted output
-(QN). The split by module below comes from a separate synthesis with plain
-mapping at ``LANES`` = 16. Its parts add up to 37,787 cells, not to the flow's
-47,645, and it shows only where the cells lie.
+6,817 are flip-flops and 61 are clock gates. The tile is still about 54% over
+the estimate. The bulk of the excess is the crossbar's one-hot select terms,
+the lanes, and the inverters that the flip-flops bring, because the kit's
+flip-flops have only an inverted output (QN). The split by module below comes
+from a separate synthesis with plain mapping at ``LANES`` = 16. Its parts add
+up to 37,787 cells, not to the flow's 47,645, and it shows only where the
+cells lie.
 
 .. list-table::
    :header-rows: 1
@@ -1149,15 +1148,14 @@ mapping at ``LANES`` = 16. Its parts add up to 37,787 cells, not to the flow's
      - 306
 
 The outline is sized from the synthesized cells with the scan flip-flops
-swapped in, 5,735 um2. The width is held at 89.424 um, a whole number of
-placement sites (0.054 um) and M5 tracks (0.048 um). With channels of 10 to
-12 um the tile pitch is then 100 um, and each tile sits on the same bump
-pattern. Inside margins of 1.08 um the core is 87.264 um wide, and 52% needs
-469 rows of 0.27 um. The outline is therefore 89.424 x 128.790 um (tile flow,
-commit a7f62f4). The core is 51.9% full at the floorplan, and 53.1% after
-placement with 40,493 instances, 1,644 of them taps and end caps. Because the
-cells came out larger than the plan's estimate and the width is held by the
-tile pitch, the tile is taller than it is wide.
+swapped in, 5,734.8 um2. A core that they fill to 52% is 11,028 um2, or
+105.02 um square. With margins of 1.08 um the die width is rounded to the
+nearest multiple of 0.432 um, the least step that is a whole number of
+placement sites (0.054 um) and M5 tracks (0.048 um). That gives 248 steps,
+107.136 um, and a core 104.976 um wide, which needs 390 rows of 0.27 um. The
+outline is therefore 107.136 x 107.460 um (11,512.8 um2), 1.003 times taller
+than wide, within the 0.9 to 1.1 that a near-square tile allows and under
+the sign-off limit of 11,800 um2. The core is 51.9% full at the floorplan.
 
 Data flows from north to south. The pixel pins stand on M5 along the north
 edge, pixel 0 at the west, with the port registers in a band under them. The
@@ -1168,13 +1166,18 @@ the south edge. The merge, the configuration registers and the time-base
 receivers sit at the centre of the south edge beside their pins, in the
 middle third of a strip along that edge, and the first and last lanes take
 the two ends of the strip. Global placement holds each of these groups to a
-single rectangle. A group held to several rectangles is spread over their
-bounding box, which in the first routed tile piled two lanes onto the merge at
-full density and left the router's markers there. Across the
-89.424 um width the 512 pixel pins average 0.175 um, or 3.6 tracks of the
-0.048 um M5 pitch. The pins are placed three tracks apart within a pixel and
-14 tracks (0.672 um) per pixel, so the 128 pixels span 86 um with two free
-tracks beside each pin.
+single rectangle, because a group held to several rectangles is spread over
+their bounding box, which piles lanes onto the merge at full density.
+
+The pixel pins share the 2,232 M5 tracks of the north edge evenly, 17 tracks
+(0.816 um) to a pixel, and the four pins of a pixel stand three tracks
+(0.144 um) apart. That leaves two free tracks between the pins of a pixel and
+seven between pixels, and the 128 pixels span *x* = 1.500 to 105.564 um. The
+110 south pins stand 8 tracks (0.384 um) apart at the centre of the south
+edge, from *x* = 26.316 to 68.172 um. ``core_clk`` takes the middle track
+(*x* = 53.580 um). The inputs lie west of it and the event outputs east of
+it, and the scan inputs and outputs face the neighbouring tiles on each
+chain.
 
 The tile routes on M1 to M6. One third of the M6 tracks is left to the stripe,
 clear of tile wires and tile power. The reserved tracks are interleaved with
@@ -1183,92 +1186,98 @@ taller than 10 um (156 tracks at the 0.064 um pitch). A single wide band over
 the counter bank would leave its current to the M5 straps alone and break the
 tile's IR share. The grid repeats every 84 M6 tracks (5.376 um). Each period
 holds a strap pair on tracks 1 to 11 and leaves tracks 34 to 61, a band of 28
-tracks (1.76 um), to the stripe. Over the height of the tile this reserves
-671 of the 2,012 M6 tracks (33.3%) in 24 bands. The stripe needs about 350 of
-them over tile 7, where the links of the other seven tiles (210 wires) cross
-two copies of the time-base and configuration bus (126 wires) and the scan and
-reset wires. The tile's LEF abstract shows those tracks open.
+tracks (1.76 um), to the stripe. The tile's height holds 1,679 M6 tracks,
+just under 20 periods. Of the phases of the periods that leave a third of
+the tracks to the stripe, the floorplan takes the one that reserves the
+fewest, which gives 560 of the 1,679 tracks (33.4%) in 20 bands. Each band is
+an M6 routing blockage across the whole width. The stripe needs about 350 of
+those tracks over tile 7, where the links of the other seven tiles (210
+wires) cross two copies of the time-base and configuration bus (126 wires)
+and the scan and reset wires. The tile's LEF abstract shows those tracks
+open.
 
 Stripe
 ~~~~~~
 
-The eight tiles stand in one row in R0, tile 0 at the west, on a pitch of 100
-um. Tile *k* has its west edge at *x* = 5.280 + 100 *k* um, which centres it
-between two bump columns. 100 um is not a whole number of M5 pitches (0.048
-um) or M6 and M7 pitches (0.064 um), so each tile is placed on the M5 track
-nearest its exact position, where its pins meet the stripe's tracks. A tile
-then stands at most 0.016 um off the 100 um grid, and the plain channels
-between tiles are 10.56 to 10.61 um wide.
+The eight tiles stand in one row in R0, tile 0 at the west. The tile pitch is
+the tile width plus the widest channel of at most 12 um that keeps the pitch a
+multiple of 1.728 um, a step of 36 M5 tracks, 27 M7 tracks and 32 sites. The
+pitch is 68 steps, 117.504 um, and the channels are 10.368 um wide. Tile 0's
+origin is the first step clear of the 1.08 um die edge and a row halo of half
+a channel plus 0.5 um, so tile *k* has its west edge at *x* = 6.912 + 117.504
+*k* um. The pins and supply landings of every tile then fall on the same
+tracks and sites. The halos cover the channels, which hold no rows.
 
-A band of about 3.3 um above the tiles holds the 4,096 pixel input buffers,
-and each north pin stands directly above its tile pin. The spine strip under
-the tiles (the tile row stands at *y* = 21.696 um) holds the relay stations
-and the time-base stages. The pair merges, packer, FIFOs, frame tracker, time
-base and configuration decoder sit in a spine head 32.5 um wide east of tile
-7, beside the link pins. Both link ports, the time-base inputs, the clocks,
-the resets and the scan ports are on the east edge. The stripe routes on M1 to
-M7 and runs its long east-west buses on its M6 tracks over the tiles. M8 and
-M9 carry power only.
+The tile row stands on a multiple of 0.192 um, a whole number of M4 and M6
+tracks, so that the tiles' reserved M6 bands meet the stripe's own M6 tracks.
+It starts above the die edge, a spine of 20 um and a halo of two rows
+(0.54 um), and is raised until the die holds the whole landing of the top
+bump row (*y* = 125 um) inside its 1.08 um edge. The row therefore stands
+at *y* = 22.080 um, which leaves about 20 um of rows for the spine. Above
+the tiles a halo of two rows and a pixel band of at least 3 um are rounded
+up to whole rows, 489 in the core, and the die is 134.190 um high.
 
-The architecture plan (Floorplan) estimated the stripe at 830 x 115 um, with
-about 10,000 stripe-level instances, 4,096 of them pixel buffers. The width
-is the tile row, the channel east of tile 7 and the spine head. The east
-column of bumps has its centre at *x* = 825 um, and the die must reach past
-833 um to hold that bump's 16 um landing. In whole placement sites the die is
-834.030 um wide. The height is the spine, the tile, the pixel band and the
-edges, 155.250 um, which is 40 um more than the estimate because the tile is
-taller. That height brings a third row of bumps onto the die (see Power). The
-placed stripe (commit a7f62f4) is 834.030 x 155.250 um, or 129,483 um2. Beside
-the tiles it holds 15,353 logic cells, 4,096 pixel buffers and 2,843 taps.
+Each north pin stands directly above the tile pin that it feeds. The pixel
+band holds the 4,096 pixel input buffers on its lowest four rows, each under
+its pin, and a hold buffer behind each on the rows above. The spine strip
+holds the relay stations and the pipeline stages of the time base and the
+``cfg_`` bus. Station *s* of tile *k* is packed into a block 16 um wide in the
+lowest spine rows under tile *k* + 2 *s* (tile 7 at most), because the placer
+would otherwise stretch a station over up to 440 um.
 
-First placement
-~~~~~~~~~~~~~~~
+The pair merges, the packer, the FIFOs, the frame tracker, the time base, the
+configuration decoder and the east port buffers are fenced into the spine
+head, an exclusive region over the whole core height east of tile 7 and its
+halo, beside the link pins. The head is given at least 30 um, and the die
+must then reach past the landing of the first bump column east of the head's
+west edge (*x* = 975 um), so that the head has a bump of each rail over it.
+Rounded down to whole sites the die is 984.042 um wide, which makes the head
+about 41 um wide and the die 132,048.6 um2, under the sign-off limit of
+138,000 um2. Beside the tiles the stripe of release 1.0.1 places 29,657
+functional cells, 8,192 of them in the pixel band.
 
-Both levels were placed at commit a7f62f4 and timed at SS with ideal clocks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Figure
-     - Tile
-     - Stripe
-   * - utilisation of the core
-     - 53.1%
-     - 74.5%, tiles included
-   * - worst setup slack, ``core_clk``
-     - -25.6 ps (TNS -36.5 ps)
-     - +164.8 ps
-   * - worst setup slack, ``link_clk``
-     -
-     - +302.8 ps
-   * - global-route overflow
-     - none
-     - none
+Both link ports, the time-base inputs, the clocks, the resets and the scan
+ports are on the east edge, 190 pins on M4 at a pitch of 14 tracks
+(0.672 um), the widest whole number of tracks that spreads them over the
+edge. The stripe routes on M1 to M7 and runs its long east-west buses on its
+M6 tracks over the tiles. M8 and M9 carry power only.
 
 Clocking
 --------
 
-``core_clk`` enters at the east edge, runs as a trunk westward along the spine
-and reaches each tile's clock pin at the centre of its south edge. The spine
-registers under a tile are clocked from the trunk with the delay that the
-tile's tree adds behind its pin. The registers on both sides of the tile
-boundary then see the clock together, which flat timing across the hierarchy
-judges. The tile's insertion delay behind its pin was budgeted at 300 ps at
-SS. The tile's tree gives a mean of 338.6 ps at SS and 191.7 ps at FF at its
-registers (``build/tile/reports/4_cts_func.rpt``, commit 135174b), and the
-stripe's trunk is balanced against the arrival that the tile's Liberty view
-gives. ``link_clk`` enters at the east edge and serves only the link halves of
-the two FIFOs in the spine head.
+``core_clk`` enters at the east edge. A root buffer beside the pin drives a
+trunk westward along the upper spine rows. The trunk is a binary tree with
+repeaters at most 110 um apart, so that every tile centre lies at the same
+depth and wire length from the root. At each tile centre one buffer drives
+the tile's clock pin, at the centre of its south edge, and another drives
+the spine registers under the tile. The spine head's registers hang on a
+branch from the trunk node over tiles 6 and 7.
 
-Inside the tile the tree builder drives all 61 clock gates from one shallow
-tree of their own and cannot match their subtrees, so the registers behind a
-small gate (a configuration mask, the ranker's state) came up to 30 ps before
-the ungated registers. The clock tree stage therefore measures the mean
-arrival behind each gate at SS and puts a buffer in front of the clock pin of
-every gate whose registers arrive more than 6 ps early, in up to three rounds.
-The group means then lie between 330 and 359 ps against 335 ps for the
-ungated registers.
+The stripe's tree is balanced at FF, where hold is decided. Behind each tap
+the registers of every clock gate and the ungated registers are first brought
+to the latest of those groups. The spine registers of every tap are then
+brought to one target, the tiles' registers to 20 ps ahead of it and the spine
+head's registers to 10 ps behind it. The tiles lead because a pixel input has
+only 50 ps of hold budget against the mean arrival and reaches its port
+register through buffers alone, so the tile's margin must cover the derates
+that flat timing puts on both clock paths. The head lags because extraction
+brings its tree, which has the most wire, about 12 ps earlier against the taps
+than the estimate at this stage. A tile's registers are taken to arrive at its
+clock pin's arrival plus the mean of the shortest and the longest clock tree
+path of the tile's Liberty view. Behind its pin the tile's tree takes 220.1 to
+281.0 ps at SS, and the integration notes (Clocks) give the other corners.
+Flat timing across the hierarchy judges the balance. ``link_clk`` enters at
+the east edge and serves only the link halves of the two FIFOs in the spine
+head.
+
+Inside the tile the tree starts at the south clock pin and gives each of the
+61 clock gates a subtree for its registers. The tree builder drives all the
+gates from one shallow tree of their own and cannot match their subtrees, so
+the registers behind a small gate (a configuration mask, the ranker's state)
+arrive up to 30 ps before the ungated registers. The clock tree stage
+therefore measures the mean arrival behind each gate at SS and puts a buffer
+in front of the clock pin of every gate whose registers arrive more than
+6 ps before the ungated mean, in up to three rounds.
 
 Port budgets
 ------------
@@ -1300,23 +1309,38 @@ Power
 
 Supply enters only at the package's bumps, on a 50 um pitch with VDD and VSS
 in a checkerboard over the whole stripe and VDD at the bump 25 um in from the
-lower-left corner. Each bump lands on a 16 um square on M9. The stripe is
-155.250 um high, so three rows of 17 bumps (at *y* = 25, 75 and 125 um) lie on
-it, 51 bumps in all, 26 VDD and 25 VSS. With a tile pitch of 100 um each tile
-lies under three VDD and three VSS bumps in the same pattern, and each rail
-has a bump every 70 um on the diagonal. The architecture plan (Main risks)
-puts the power density at about 2 W/mm2, which makes IR drop the tightest
-budget of the design.
+lower-left corner. Each bump lands on a 16 um square on M9. Three rows of 20
+bumps land on the stripe (*x* = 25 to 975 um, *y* = 25, 75 and 125 um), 60 in
+all, 30 VDD and 30 VSS. Two columns of three bumps, three of each rail, lie
+over each tile, and tile 1 also lies under the column at *x* = 125 um on its
+west edge. The pattern differs from one tile to the next, because the tile
+pitch is not a multiple of the bump pitch. The columns at *x* = 475 and
+825 um stand over channels, and the column at *x* = 975 um over the spine
+head. Each rail has a bump every 70 um on the diagonal. The architecture
+plan (Main risks) puts the power density at about 2 W/mm2, which makes IR
+drop the tightest budget of the design.
 
-The stripe grid is M9 and M8 straps under the bumps, M7 straps that come down
-onto the tiles' M6 straps, and rails of its own in the spine and the bands.
-The M7 straps land on each tile M6 strap at most 20 um apart. The tile grid is
-M1 and M2 rails with M5 straps (0.12 um wide at a 5.376 um pitch) and one VDD
-and VSS pair of M6 straps (0.288 um each) in every 84-track period. Its M6
-straps are its supply pins. The tile's IR analysis is fed at the M7 landing
-points. The stripe's is fed under each bump's landing, at the cuts where the
-landing's six M9 strips (1.6 um wide, since the kit's rule deck allows M9 no
-wider than 2 um) meet the two M8 straps of the bump's rail.
+M8 runs straps across the whole stripe under each bump row and midway between
+rows, and M9 runs them north to south between the bump columns, two groups
+between each pair of columns, so that no M9 strap passes under a landing.
+Each group is four straps 1.6 um wide at a 4 um pitch, VDD, VSS, VDD and VSS.
+A landing is drawn as six M9 strips 1.6 um wide, since the kit's rule deck
+allows M9 no wider than 2 um, and each strip is cut down onto the two M8
+straps of its own rail beneath it. M7 straps come down onto the tiles' M6
+straps, and the stripe has rails of its own in the spine, the pixel band and
+the spine head. The M7 straps run in VDD and VSS pairs every 9.792 um, the
+tile pitch divided by the least whole number that brings it under 10 um.
+The first pair over each tile stands 2.432 um from its west edge, so every
+tile sees the same 440 landings, 220 of each rail. Each tile M6 strap then
+meets a strap of its rail in every pair, within the 20 um that the tile's IR
+share assumes.
+
+The tile grid is M1 and M2 rails with M5 straps (0.12 um wide at a 5.376 um
+pitch) and one VDD and VSS pair of M6 straps (0.288 um each) in every
+84-track period, 20 pairs over the tile. Its M6 straps are its supply pins.
+The tile's IR analysis is fed at the 440 M7 landing points. The stripe's is
+fed at the 12 cuts under each landing, where its six strips meet the two M8
+straps of the bump's rail.
 
 The drops of the two levels add, and the 3% limit is shared out between them.
 Static drop is linear in the load current. A limit at 1.25 times the peak-load
@@ -1345,15 +1369,24 @@ computes.
      - 16.8 mV
 
 The stripe takes the larger share because its current crosses the thin upper
-metals from bumps 70 um apart, while the tile is fed at landings no more than
-20 um apart.
+metals from bumps 70 um apart, while the tile is fed at landings less than
+10 um apart.
 
 Peak load is each pixel hitting in each cycle with toggling phases, all
 counters counting, all lanes stamping at the shortest shot period and the
 output link full. The bench run named ``test=workload`` produces it at both
-levels. Its markers are 256 to 1,036 cycles apart, which keeps the counting
-pass at 1,000 samples or less. The counters then do not saturate, which would
-leave the counter bank idle and read the power low.
+levels, with the peak-load frames 1,000 cycles apart, which is the condition
+of the 98% target for the output slot fill. At the stripe the run first sends
+two markers 299 cycles apart to measure the rebinding. It applies the peak
+load 61 cycles after the second and sends five more markers, each 1,000 cycles
+after the one before, with ``olink_ready`` held high throughout. The slot fill
+and the power are taken from 142 cycles after the first of the five to the
+last, over four frames. A last marker follows at least 300 cycles later, with
+the load off, to drain the link. The tile's run sends five markers 1,000
+cycles apart from 990 cycles into the peak load and takes the power from 100
+cycles after the first to the last. Each counting pass then stays under 1,000
+samples, so the counters never saturate, which would leave the counter bank
+idle and read the power low.
 
 Bench figures
 -------------
