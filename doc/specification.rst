@@ -366,8 +366,8 @@ shot and the edge at which the tiles sample coarse time 0 there are
 ``TB_DEPTH`` = 6 edges. The counter loads at the first, four distribution
 stages follow, and the tiles' pin registers sample at the sixth. Each tile
 gets the same four stages, and the tiles act on a shot or a marker at the same
-edge. The four stages span the 765 um from the counter to the pins of tile 0
-at about 150 um a hop.
+edge. The four stages span the 880 um from the counter in the spine head to
+the pins of tile 0, at about 220 um a hop.
 
 Pixel inputs pass the north band buffers to the tile pins without a register.
 A hit sampled at the stripe's pixel pins at edge *t* is therefore the tiles'
@@ -385,13 +385,14 @@ Each tile link passes through its relay stations to its pair merge in the
 spine head. A relay station is a two-entry skid buffer. Its ready output comes
 from a register, and a chain of stations still moves one event per cycle. The
 first station sits under the tile's south-edge centre and gives the tile its
-``ev_ready``. Further stations are added until no more than 200 um of wire
-lies between two registers. Buffered M6 wire takes about 55 ps per 100 um at
-SS, as estimated from the kit's BUFx4f tables and the M6 resistance and
-capacitance. Each hop then costs about 110 ps, and most of the cycle is left
-to the skid logic and to the spread of clock arrival along the spine. The
-count of stations is the distance from the tile's south-edge centre to the
-spine head, divided by 200 um and rounded up.
+``ev_ready``. Station *s* of tile *k* sits under tile *k* + 2 *s*, so no more
+than two tile pitches (235 um) of wire lie between two registers, and tile
+*k* has 1 + (7 - *k*) / 2 stations, rounded down. Buffered M6 wire takes about
+55 ps per 100 um at SS, as estimated from the kit's BUFx4f tables and the M6
+resistance and capacitance. Each hop then costs about 130 ps, and most of the
+cycle is left to the skid logic and to the spread of clock arrival along the
+spine. The distances below run from the tile's south-edge centre to the west
+edge of the spine head.
 
 .. list-table::
    :header-rows: 1
@@ -401,28 +402,28 @@ spine head, divided by 200 um and rounded up.
      - Distance (um)
      - Relay stations
    * - 0
-     - 750
+     - 880
      - 4
    * - 1
-     - 650
+     - 760
      - 4
    * - 2
-     - 550
+     - 650
      - 3
    * - 3
-     - 450
+     - 530
      - 3
    * - 4
-     - 350
+     - 410
      - 2
    * - 5
-     - 250
+     - 290
      - 2
    * - 6
-     - 150
+     - 180
      - 1
    * - 7
-     - 50
+     - 60
      - 1
 
 The stations add latency only, and the order between tiles is free. The pair
