@@ -31,7 +31,7 @@ argument of the bench.
        pointer clears until both halves are held, and neither half leaves
        reset before both pointers are 0. The packet decoder's receiving stage
        is held with its FIFO.
-     - ``stripe:core_reset`` and ``stripe:link_reset`` (one-cycle pulses with the FIFOs idle and at pointer 11 in traffic, a transfer in the first cycle after each reset)
+     - ``stripe:core_reset`` and ``stripe:link_reset``: one-cycle pulses of each pin with the FIFOs idle and in traffic at pointer 11; pulses of exactly the least low time (``core_rst_n`` 19.6 ns, ``link_rst_n`` 12.8 ns) with the FIFOs idle and in traffic, with a packet offered at every link edge from the release, taken at the first edge with ``dlink_ready`` high and in force in the next frame; at every reset, the edges at which the link ports are blocked and opened judged against the interface
    * - DR-2
      - high
      - With the link stopped across two frame ends, each tile has 16 status

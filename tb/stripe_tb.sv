@@ -214,6 +214,9 @@ module stripe_tb;
   // In scan shift the pixel, time-base and scan inputs move at random, as the sensor die and the tester may drive them.
   bit shift_stimulus = 1'b0;
 
+  // set by the sustained run, which must blank no frame
+  bit blanking_forbidden = 1'b0;
+
   // Drive the core-domain inputs at the falling edge, clear of every sampling edge.
   always @(negedge core_clk) begin
     logic [STRIPE_PIXELS-1:0] random_bits;
@@ -1091,6 +1094,9 @@ module stripe_tb;
     end else if (blanked) begin
       frames_checked++;
       note($sformatf("marker word of frame %0d: blanked", frame));
+      if (blanking_forbidden)
+        fail($sformatf("frame %0d blanked in the sustained run, where olink_ready stays high and the peak-load markers are 1,000 cycles apart",
+                       frame));
 
       // The word of a blanked frame can leave before the tiles close that frame, so its drops are taken later.
       if (fr_closed[slot])
@@ -2022,6 +2028,10 @@ module stripe_tb;
     int worst;
     ready_mode = READY_HIGH;
     begin_run();
+
+    // With olink_ready high, the light frames 299 cycles apart and the peak-load frames 1,000 apart, every status
+    // arrives before the next marker, so a blanked frame means that a tile's events were held back.
+    blanking_forbidden = 1'b1;
 
     // probe the rebind: pixel 10 bound alone, then pixel 20, under one long shot window over the boundary
     note("rebind probe: pixel 10 ranked alone, then pixel 20");
