@@ -1048,6 +1048,13 @@ clocks, and no chain ends on the first stage of a synchroniser. In ``shift``
 mode ``scan_en`` selects the scan path and is also the test enable of the
 clock gates, and ``test_mode`` holds the clock gates open.
 
+The units' assertions check functional operation only. They stop while
+``scan_en`` or ``test_mode`` is high, because the open clock gates load
+arbitrary state, and start again at the first reset of their domain that
+comes at least 8 edges after both inputs fall, when the reset tree has shifted
+out its own scan bits. A reset that comes sooner leaves them off until the
+next one.
+
 Floorplan
 ---------
 
