@@ -1608,8 +1608,10 @@ module stripe_tb;
       receive_word(seen_data);
     end
 
-    // check valid/ready rules on the output link
-    if (previous_valid && !previous_ready && !outputs_unchecked && !scan_en && !test_mode && !withdraw_allowed()) begin
+    // Check valid/ready rules on the output link. Before the power-up reset has blocked the ports, their registers
+    // and the FIFO handshake hold arbitrary state, so olink_valid may fall at any of those edges.
+    if (previous_valid && !previous_ready && !outputs_unchecked && !scan_en && !test_mode && !withdraw_allowed() &&
+        seen_edge > POWER_UP_LINK_EDGES) begin
       if (!seen_valid)
         fail("olink_valid falls without a transfer");
       else if (seen_data != previous_data)
