@@ -460,6 +460,26 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - 115 (head window)
      - 1,276 cells added, 749 removed
+   * - `038_assertions_signoff <038_assertions_signoff.rst>`__, make signoff of 50d4796 (assertions off in scan shift)
+     - 50d4796
+     - tile and stripe
+     - tile ``SIGNOFF PASS``; stripe ``SIGNOFF FAIL`` in gatesim alone (a bench fault at power-up); own checks and hand-off views pass
+     - tile +5.6, stripe +76.1
+     - 0.0
+     - tile +4.8 FF, stripe +4.1 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
+   * - `039 <038_assertions_signoff.rst>`__, make signoff again in run 038's checkout at 7fe1a77
+     - 7fe1a77
+     - tile and stripe
+     - sign-off, own checks and hand-off views; ``SIGNOFF PASS`` at both levels on run 038's databases
+     - tile +5.6, stripe +76.1
+     - 0.0
+     - tile +4.8 FF, stripe +4.1 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the
