@@ -125,7 +125,7 @@ stage found its inputs unchanged and was skipped, so the databases are run
      - +5.6, +4.1 ps
    * - stripe synthesised cells, placed functional cells
      - 14,161, 29,657
-     - 14,162, 29,850
+     - 14,162, 29,858
    * - stripe wire length
      - 370,715 um
      - 372,591 um

@@ -99,8 +99,8 @@ What stays open or thin:
 | output slot fill | at least 98% with peak-load frames 1,000 cycles apart | 99.83% | stripe bench, `test=workload`, run 039 |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
 | tile instances | about 26,000 | 40,035 cells after synthesis, 42,958 placed functional cells, at LANES = 12 | [039](runs/038_assertions_signoff.rst) |
-| stripe instances at top | about 10,000 | 14,162 cells after synthesis, 29,850 placed functional cells (8,192 of them the pixel band's buffers) | [039](runs/038_assertions_signoff.rst) |
-| placed instances | about 218,000 | 373,514 functional cells, tiles included; the plan corrects its size to about 380,000, because the pixel index travels with every crossbar sample, the QN-only scan flip-flops need about 5,000 inverters a tile, and every pixel input takes band buffers for hold | [039](runs/038_assertions_signoff.rst) |
+| stripe instances at top | about 10,000 | 14,162 cells after synthesis, 29,858 placed functional cells (8,192 of them the pixel band's buffers) | [039](runs/038_assertions_signoff.rst) |
+| placed instances | about 218,000 | 373,522 functional cells, tiles included; the plan corrects its size to about 380,000, because the pixel index travels with every crossbar sample, the QN-only scan flip-flops need about 5,000 inverters a tile, and every pixel input takes band buffers for hold | [039](runs/038_assertions_signoff.rst) |
 | tile utilisation | 52% starting | 51.88% floorplan (5,734.8 um2 of cells with scan), 56.74% final | [039](runs/038_assertions_signoff.rst) |
 | tile outline | near-square, at most 11,800 um2 | 107.136 x 107.460 um, height over width 1.003, 11,512.8 um2 | [039](runs/038_assertions_signoff.rst) |
 | channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (`make own-channels`) | [039](runs/038_assertions_signoff.rst) |
