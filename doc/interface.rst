@@ -370,50 +370,31 @@ every addressed tile at the same edge.
 
 A packet whose check word does not match is discarded and counted once. Words
 discarded while hunting are not counted. The decoder then hunts again from the
-word after that packet's header: it reads the failed packet's *N* data words
-again, in their order, and then its check word, before it takes any new word
-from the link. These are the held words. A header found among them starts a
-packet as usual, which takes its words from the held ones first and then from
-the link, and is checked, issued or discarded like any other. While hunting,
-the decoder discards a held check word even when it forms a valid header,
-because the check word of a short packet usually does. For example the
-one-word packet ``0xA5300501, 0x00000008`` has the check word ``0xA5300509``,
-which is a valid header of length 9. A held check word that falls inside a
-packet found among the held words is read as a word of that packet, and keeps
-this mark if that packet fails in turn.
+word after the failed packet's check word. A failed packet costs no cycle
+beyond its words, so a stream of failing packets is taken at the link's rate
+with ``dlink_ready`` high. A corrupted data word followed by a resend of its
+packet is discarded and counted once, and the resend is committed. A header
+that you send in place of a failed packet's check word is taken as that check
+word and lost.
 
-If no held data word is a valid header, a failed packet loses no more packets
-than in release 1.0, which hunted again from the word after the check word. A
-corrupted data word followed by a resend of its packet is then discarded,
-counted once, and the resend is committed. A header that you send in place of
-a failed packet's check word is lost, as in release 1.0.
-
-A stream in which no packet fails gives the same outputs on the same cycles
-as in release 1.0, ``dlink_ready`` included. While held words are read again
-the decoder takes no word from the FIFO, so ``dlink_ready`` can fall once the
-FIFO is full. A failed packet of *N* data words keeps the decoder from the
-link for 17 core cycles when none of its held data words is a valid header,
-and for at most 17 *N* cycles (272 at *N* = 16) when they hold further
-packets, the issue of those that pass included. Whatever the words, the
-decoder spends at most 18 core cycles on each word that it takes from the
-link, so a stream of failing packets slows the link by back-pressure and the
-decoder always comes back to the link.
+The decoder takes no word while it issues a packet. After the check word of a
+packet that passes, it takes the next word at the 18th core edge at the
+earliest, and ``dlink_ready`` can fall once the FIFO is full. Whatever the
+words, the decoder spends at most 18 core cycles on each word that it takes
+from the link, so it always comes back to the link.
 
 A packet is checked only when its check position has arrived. If you abandon a
 packet after its header, the decoder takes your next words as the abandoned
-packet's data, and a packet that you send after it is committed only once the
-link has delivered the words up to the abandoned header's check position,
-unless its own header falls on that position. The same holds for a false
-header among the held words, whose packet is lost when its header falls on
-the false header's check position. To push such a packet through, follow it
-with 17 words that cannot be a header, for example ``0x00000000``. Every check
-position lies at most 17 words after its header, and the held words are read
-in the order in which they arrived, so these words reach every check position
-that is still open, false headers included, and the decoder discards the rest
-while hunting. There is no receive time-out.
-
-Release 1.0 and 1.0.1 hunt again from the word after the failed packet's check
-word. The first release with the rule above is 1.1.
+packet's data and check word, so a packet that you send before the abandoned
+header's check position has passed is lost. The words after that position
+are hunted, and a word of the lost packet can form a false header there,
+because the check word of a short packet usually does. For example the
+one-word packet ``0xA5300501, 0x00000008`` has the check word ``0xA5300509``,
+which is a valid header of length 9. To recover, send 17 words that cannot be
+a header, for example ``0x00000000``, and then send the packet again. Every
+check position lies at most 17 words after its header and no packet opens on
+these words, so the decoder is hunting when they have been taken. There is no
+receive time-out.
 
 Stripe registers (``tiles`` = 0) are staged and take effect at the commit.
 Writes to other stripe addresses are ignored.
@@ -441,7 +422,7 @@ register of the domain, tiles included, at the same edge.
   discards any word that it held.
 * ``link_rst_n`` alone: the link halves of both FIFOs are reset and both FIFOs
   are emptied through the handshake. The decoder's receiving stage loses the
-  packet that it was assembling and any held words. A packet that has passed its check is still
+  packet that it was assembling. A packet that has passed its check is still
   issued in full, with its commit.
 * Once the handshake has reached the link halves, ``olink_valid`` and
   ``dlink_ready`` are 0 until the FIFOs leave reset, and the core side sees the
@@ -523,19 +504,10 @@ reset in mid-packet (link)                       packet being received lost; a c
 reset in mid-packet (core)                       packet lost, tile registers at defaults
 events from several tiles in one cycle           merged round-robin; order between tiles is free
 partial word and a due marker                    the partial word is written first
-packet that passes among held words, more held   the receiving stage waits while the packet is issued,
-words after it                                   then reads the rest of the held words
-packet among held words that fails               counted; its data words and check word are held in
-                                                 front of the held words still to be read
-packet among held words across the check         the held check word is read as its data word, then
-position of the failed packet                    words from the link
-16-word packet that fails                        16 data words and the check word are held
-link reset while held words are read             held words and the packet being received lost;
-                                                 a packet being issued still issued with its commit
-core reset while held words are read             held words, the packet and its issue lost
 word offered at the first edge after a reset     waits for ``dlink_ready``, then taken and hunted
-word offered while held words are read           waits in the FIFO; accepted at the edge after the
-                                                 last held word is read, or after the issue and
-                                                 its rotation when that word passes a packet
-header in place of a failed packet's check word  lost, as in release 1.0
+word offered while a packet is issued            waits in the FIFO; taken at the 18th core edge after
+                                                 the packet's check word at the earliest
+packet sent before an abandoned packet's check   lost; its words are taken as the abandoned packet's
+position has passed                              data and check word, and the rest are hunted
+header in place of a failed packet's check word  taken as the check word and lost
 ================================================ =====================================================

@@ -511,14 +511,24 @@ addressed tiles, followed by one write to ``COMMIT``, and the writes reach
 those tiles at the same edge. A packet with ``tiles`` = 0 writes the stripe's
 own register (``FLUSH_TIMEOUT``), which takes effect at the commit. A packet
 that fails its check is discarded and counted, and the count appears in each
-marker word. The packet format is in :doc:`interface` (Configuration packets).
+marker word. The receiving stage then hunts again from the word after the
+failed packet's check word, as in releases 1.0 and 1.0.1, and this is the rule
+that the RTL follows. The packet format is in :doc:`interface` (Configuration
+packets).
 
-Re-reading after a failed packet
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Re-reading after a failed packet (release 1.1, deferred)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.1 the receiving stage reads a failed packet's data words and
-its check word again before it takes new words from the link (see
-:doc:`interface`, Configuration packets). The held words need no new storage
+This section describes release 1.1, which is deferred and not built. Its
+receiving stage reads a failed packet's data words and its check word again,
+in their order, before it takes new words from the link. These are the held
+words. A header found among them starts a packet that takes its words from the
+held ones first and then from the link. While hunting, the decoder discards a
+held check word even when it forms a valid header. With this rule a packet
+sent whole after an abandoned one is committed once the link has delivered
+the words up to the abandoned header's check position, unless its own header
+falls on that position, and 17 words that cannot be a header push such a
+packet through. The held words need no new storage
 beyond one word, because they already stand in the 16-word buffer that the
 receiving stage fills and the issuing stage empties. The buffer is a shift
 register: the receiving stage enters each data word at the top, and the
@@ -589,9 +599,9 @@ A link reset, the hold of the reset handshake or a core reset clears
 packet that the issuing stage holds is still issued through a link reset, and
 its rotations change nothing that the receiving stage reads afterwards.
 
-The cost of a failed packet follows from this. With no valid header among its
-held data words it takes 16 - *N* rotations, *N* reads of data words and one
-read of its check word, 17 cycles. A header among them can start a packet that
+The cost of a failed packet under release 1.1 follows from this. With no
+valid header among its held data words it takes 16 - *N* rotations, *N* reads
+of data words and one read of its check word, 17 cycles. A header among them can start a packet that
 fails in turn, and its re-reading costs at most 17 cycles for each of its data
 words again. Counting the worst choice of headers and lengths over every word
 gives at most 17 *N* cycles away from the link for a failed packet of *N* data
@@ -962,8 +972,10 @@ offered at every edge from the first edge after reset, edge 1 being the first
 edge at which ``reset_n`` is sampled high. They are edges at the decoder's
 input and leave out the configuration FIFO. The release 1.1 edges follow from
 the detailed design (Re-reading after a failed packet). A simulation of the
-patched decoder alone gave the same edges for the first stream, and the
-stripe bench checks the outcome of each.
+patched decoder alone gave the same edges for the first stream, and release
+1.1's bench patch checks the outcome of each. The bench of the built RTL runs
+a truncated packet followed by good packets and a packet with a bad check
+word, but not these streams.
 
 .. list-table::
    :header-rows: 1
@@ -971,8 +983,8 @@ stripe bench checks the outcome of each.
 
    * - Case
      - Words
-     - Release 1.0.1
-     - Release 1.1
+     - Release 1.0.1 and the RTL
+     - Release 1.1 (deferred)
    * - abandoned after the header
      - ``0xA5010003``, ``0xA5010401``, ``0x00000005``, ``0xA5010406``, then
        17 words ``0x00000000``
@@ -1031,9 +1043,8 @@ them in the bench.
   ``0xA5010406``, then 17 words ``0x00000000``. Word 2 is a valid header of
   length 1 whose check position is word 4, the header of packet 1. Release 1.1
   loses packet 1 as release 1.0 does and discards 3 packets (release 1.0.1: 2).
-  This is the case that the specification covers with "the same holds for a
-  false header among the held words". A model property that excused only a
-  header at the abandoned header's own check position fails on release 1.1
+  This is the case of a false header among the held words. A model property
+  that excused only a header at the abandoned header's own check position fails on release 1.1
   with this case.
 
 Test

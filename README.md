@@ -120,10 +120,10 @@ What stays open or thin:
 Release 1.1 changes what the configuration decoder does after a packet fails
 its check: it reads the failed packet's data words and then its check word
 again before it takes new words from the link, so that a packet sent after
-an abandoned one is not lost. The interface (Configuration packets) and the
-specification (Re-reading after a failed packet) describe that rule and say
-which releases follow it; the RTL in `rtl/` still hunts again from the word
-after the failed packet's check word, as releases 1.0 and 1.0.1 do.
+an abandoned one is not lost. The specification describes that rule under
+Re-reading after a failed packet, marked as deferred. The RTL in `rtl/` hunts
+again from the word after the failed packet's check word, as releases 1.0 and
+1.0.1 do, and the interface (Configuration packets) describes that rule.
 
 Release 1.1 was begun as an ECO on release 1.0.1's routed stripe and is
 deferred. Its patches and stages (`eco/`, `flow/eco/` and
