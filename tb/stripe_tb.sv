@@ -405,6 +405,7 @@ module stripe_tb;
   real fill_to = 0.0;
   longint fill_words = 0;
   longint fill_slots = 0;
+  longint fill_ready_edges = 0;
   bit probe_enable = 1'b0;
   int probe_pixel = 0;
   int probe_frame = 0;
@@ -1602,6 +1603,11 @@ module stripe_tb;
     link_edge_at[link_edge % EDGE_RING] = $realtime;
     reset_watch();
 
+    // Count every slot of a link edge with olink_ready high in the fill window, so that an edge at which no word is
+    // offered counts as four empty slots.
+    if (fill_enable && olink_ready === 1'b1 && $realtime >= fill_from && $realtime <= fill_to)
+      fill_ready_edges++;
+
     if (seen_valid && olink_ready && !outputs_unchecked) begin
       if (first_word_after < 0.0)
         first_word_after = $realtime;
@@ -2095,12 +2101,12 @@ module stripe_tb;
         fail($sformatf("rebind probe: no hit of pixel %0d in frame %0d from tile %0d", probe_pixel, probe_frame, k));
       else if (probe_cycles[k] > worst)
         worst = probe_cycles[k];
-    note($sformatf("link slot fill over %0d words from %0.1f ns to %0.1f ns, olink_ready high",
-                   fill_words, fill_from, fill_to));
+    note($sformatf("link slot fill over %0d words and %0d link edges with olink_ready high from %0.1f ns to %0.1f ns",
+                   fill_words, fill_ready_edges, fill_from, fill_to));
     if (fill_words == 0)
       fail("no output words in the fill window");
     else
-      $display("FIGURE link_slot_fill_pct %0.2f", 100.0 * real'(fill_slots) / real'(SLOTS * fill_words));
+      $display("FIGURE link_slot_fill_pct %0.2f", 100.0 * real'(fill_slots) / real'(SLOTS * fill_ready_edges));
     if (worst >= 0)
       $display("FIGURE rebind_cycles %0d", worst);
     $display("FIGURE power_from_ns %0.1f", power_from);
