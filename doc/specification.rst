@@ -644,11 +644,13 @@ marker word of the frame before it, with its blanked flag set.
 Blanking also happens with ``olink_ready`` high, under sustained overload
 with every lane busy. At full load each lane gets 1/96 of the link (1/160 at
 ``LANES`` = 20), and its status waits behind its four queued hits. When the
-markers come closer than about 300 cycles (400 at ``LANES`` = 20), the
+markers come closer than about 270 cycles (400 at ``LANES`` = 20), the
 statuses of frame *f* - 1 have not all arrived when the marker of frame *f* is
 accepted, so frame *f* + 1 is blanked. A blanked frame queues nothing and the
-link idles, so every other frame is blanked and the slot fill falls to about
-70%. The 98% target therefore holds for the sustained run's marker spacing of
+link idles. With markers 256 cycles apart, the least spacing that the stripe
+accepts, two frames in every four are blanked and 68% of the output slots
+carry an event while ``olink_ready`` is high (88% at ``LANES`` = 20, run 040).
+The 98% target therefore holds for the sustained run's marker spacing of
 1,000 cycles.
 
 The rule gives two bounds, which the stripe bench checks.
@@ -1432,7 +1434,8 @@ Bench figures
      - stripe
      - at least 98
      - share of output slots that carry an event while ``olink_ready`` is high
-       in the sustained run, whose peak-load frames are 1,000 cycles apart
+       in the sustained run, whose peak-load frames are 1,000 cycles apart,
+       counting four slots at every link edge with ``olink_ready`` high
    * - ``FIGURE power_from_ns``
      - both
      -

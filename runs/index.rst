@@ -480,6 +480,16 @@ DRC is the detailed router's marker count at the end of its run.
      - 0
      - 0 (tile, stripe)
      - tile 11,512.8 um2, stripe 132,048.6 um2
+   * - `040_overload_fill <040_overload_fill.rst>`__, stripe bench under sustained overload at LANES = 12 and 20 (scratch case)
+     - d8c686a
+     - stripe
+     - RTL simulation; the fill figure's formula corrected in 4a7ccf6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the
