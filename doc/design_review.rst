@@ -235,6 +235,11 @@ cycle model written from the text (DR-19 to DR-23). The release 1.1 bench
 (the bench patch in ``eco/``) holds the new cases at the end of its
 ``stripe:config`` run, and ``+test=resync`` runs them alone.
 
+Release 1.1 is deferred and not built, and the interface describes the rule
+that the RTL follows. The fixes below that name the interface were made to
+release 1.1's text, which now stands only in the specification under
+Re-reading after a failed packet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
