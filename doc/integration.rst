@@ -10,9 +10,9 @@ edge, and its supply through the package bumps that land on its top metal.
 The :doc:`specification` describes the design, and the :doc:`interface` gives
 the behaviour at each port.
 
-Every figure below comes from the release 1.0.1 build, ``make signoff`` of
-commit e2c5997 from a clean checkout (run 032), which ended ``SIGNOFF PASS``
-at the tile and at the stripe, unless it names another run.
+Every figure below comes from ``make signoff`` of commit 6948a22 from a
+clean checkout (run 041), which ended ``SIGNOFF PASS`` at the tile and at the
+stripe, unless it names another run.
 
 Outline and pins
 ----------------
@@ -86,7 +86,7 @@ edge against the bond field through which the sensor die's front end sends
 each pixel's hit flag and fine phase down to the logic die. Route each bond
 to the pixel pin below it on M5, from the north. The 128 pixels of a tile
 share one group of pins, so the bond field's pitch must be brought to the
-0.672 um pin pitch within each group. The pixel inputs are registered in the
+0.816 um pixel pitch within each group. The pixel inputs are registered in the
 tiles in the cycle that they arrive, and the stripe allows 350 ps after its
 mean register clock arrival for the front end's output and the bond field
 wiring together (see Port budgets).
@@ -160,19 +160,19 @@ load.
    * - stripe
      - 2.25%
      - 1.8%
-     - 1.717% and 1.708%
+     - 1.719% and 1.709%
    * - sum at 1.25 times
      - 3%
      -
-     - 2.71% and 2.67% (``make own-ir``)
+     - 2.71% and 2.68% (``make own-ir``)
 
-The stripe's analysis carries all eight tiles' currents, 162.1 mW at TT on
+The stripe's analysis carries all eight tiles' currents, 162.2 mW at TT on
 the ``test=workload`` run, 150.3 mW of it in the tiles. It is fed at ideal
 sources at the 12 cuts under each landing, where its strips meet the M8
 straps of its rail, so the bumps, the package and anything of the die above
 the landings are outside it. The whole 3% is given to the two levels, so no
 share is reserved for the die above. At the measured drops 0.29% of VDD and
-0.33% of VSS remain below the limit at 1.25 times, and that is the most
+0.32% of VSS remain below the limit at 1.25 times, and that is the most
 that the chip may add on the same rail if it counts its own drop against the
 same 3%. The IR maps of both levels at peak load are handed off with the
 views.
@@ -196,21 +196,21 @@ that the registers on both sides of a tile edge see the clock together.
      - TT
      - FF
    * - ``core_clk``, mean at the stripe's registers
-     - 949.7
-     - 738.8
-     - 614.8
+     - 930.8
+     - 723.9
+     - 601.6
    * - ``core_clk``, stripe Liberty, least to greatest
-     - 630 to 960
-     - 502 to 748
-     - 425 to 623
+     - 622 to 954
+     - 494 to 744
+     - 418 to 618
    * - ``link_clk``, mean at the stripe's registers
-     - 149.9
-     - 109.1
-     - 86.5
+     - 152.0
+     - 110.8
+     - 87.9
    * - ``link_clk``, stripe Liberty, least to greatest
-     - 96 to 121
-     - 73 to 96
-     - 60 to 81
+     - 99 to 122
+     - 76 to 97
+     - 63 to 82
    * - ``core_clk`` inside a tile, tile Liberty
      - 220.1 to 281.0
      - 167.7 to 210.1
@@ -295,37 +295,37 @@ that edge. Clock-to-output is given at an 11.5 fF load.
      - TT
      - FF
    * - ``px_hit``, ``px_phase``: setup, hold
-     - -764 to -682, 721 to 798
-     - -617 to -562, 592 to 643
-     - -528 to -487, 510 to 550
+     - -757 to -673, 713 to 791
+     - -613 to -554, 585 to 638
+     - -524 to -480, 503 to 546
    * - ``tb_shot``, ``tb_frame``: setup, hold
-     - -788 to -783, 821 to 827
-     - -631 to -627, 652 to 661
-     - -535 to -531, 552 to 562
+     - -765 to -742, 785 to 807
+     - -615 to -600, 626 to 645
+     - -522 to -509, 530 to 548
    * - ``dlink_valid``, ``dlink_data``: setup, hold
-     - -25 to 332, 0 to 60
-     - -29 to 230, 9 to 54
-     - -30 to 177, 16 to 52
+     - -28 to 302, 1 to 63
+     - -32 to 205, 10 to 57
+     - -32 to 155, 16 to 54
    * - ``olink_ready``: setup, hold
-     - 375 to 380, -8 to 7
-     - 234 to 250, 7 to 17
-     - 158 to 184, 14 to 23
+     - 307 to 312, -18 to -2
+     - 196 to 219, 0 to 10
+     - 137 to 170, 10 to 19
    * - ``olink_valid``, ``olink_data``: clock to output
-     - 248 to 346
-     - 178 to 242
-     - 138 to 182
+     - 247 to 339
+     - 178 to 239
+     - 138 to 179
    * - ``dlink_ready``: clock to output
-     - 270 to 278
-     - 195 to 198
-     - 151 to 152
+     - 272 to 280
+     - 196 to 199
+     - 152 to 153
    * - ``scan_en``: setup
-     - 1,164 to 4,502
-     - 812 to 3,087
-     - 600 to 2,432
+     - 1,315 to 5,483
+     - 897 to 3,719
+     - 665 to 2,868
 
 ``scan_en`` and ``test_mode`` are constant in each mode, and ``scan_en``,
-which reaches every scan flip-flop and clock gate, needs up to 4.6 ns of
-setup at SS. Change them only while the clocks are stopped, or at least 5 ns
+which reaches every scan flip-flop and clock gate, needs up to 5.5 ns of
+setup at SS. Change them only while the clocks are stopped, or at least 6 ns
 before the next clock edge.
 
 The tile's own budgets split each boundary path between the levels. They
@@ -590,7 +590,7 @@ those arcs. A line of a view that the check cannot parse fails the target.
      - netlist with taps and fill and the supply pins, for LVS at chip level.
        The kit has no end cap cells.
    * - ``*/tdcr_*_rc_typical.spef``
-     - 84 MB (tile), 60 MB (stripe)
+     - 84 MB (tile), 61 MB (stripe)
      - parasitics of the routes
    * - ``*/tdcr_*_func_slow.sdc`` to ``tdcr_*_shift_fast.sdc``
      - 0.2 MB (tile), 1.7 MB (stripe)
@@ -609,7 +609,7 @@ view written with several corners loaded takes the slow clock-to-output and
 hides hold misses at the next level. The views leave out driving cells and
 loads: the constraints that write them set the clocks alone, because a
 driving cell on a clock port would be counted into every arc. A Liberty
-view's ``area`` is the sum of its cells' areas (54,197 um2 for the stripe),
+view's ``area`` is the sum of its cells' areas (54,212 um2 for the stripe),
 not the die area, which the abstract gives.
 
 Each hand-off SDC is written in an OpenROAD session of its own with the
@@ -689,35 +689,35 @@ this behaviour, to time ``shift``. ``func`` is not affected.
    * - stripe
      - ``func``
      - SS
-     - 66.312, 66.312
-     - 30.409, 30.409
+     - 76.145, 76.145
+     - 36.981, 36.981
    * - stripe
      - ``func``
      - TT
-     - 273.993, 273.993
-     - 19.217, 19.217
+     - 261.616, 261.615
+     - 21.486, 21.486
    * - stripe
      - ``func``
      - FF
-     - 316.772, 316.772
-     - 10.356, 10.356
+     - 309.433, 309.434
+     - 4.072, 4.072
    * - stripe
      - ``shift``
      - SS
-     - 770.143, 770.143
-     - 30.409, 30.409
+     - 768.435, 768.435
+     - 36.981, 36.981
    * - stripe
      - ``shift``
      - TT
-     - 844.961, 844.961
-     - 19.217, 19.217
+     - 843.188, 843.188
+     - 21.486, 21.486
    * - stripe
      - ``shift``
      - FF
-     - 884.829, 884.829
-     - 10.356, 10.356
+     - 883.420, 883.420
+     - 4.072, 4.072
 
-``make handoff`` of run 032 wrote the hand-off SDCs and read them back,
+``make handoff`` of run 041 wrote the hand-off SDCs and read them back,
 and the figures above come from that read-back. The committed SDC's figures
 equal the sign-off's timing figures of that run at every level, mode and
 corner.
@@ -746,7 +746,7 @@ sign-off or rest on a sample:
   sign-off, which times SS and FF.
 * The drop in the bumps, the package and the die above the landings is not
   analysed.
-* Hold at FF keeps 10.4 ps at the stripe, on a scan hop from
-  ``core_reset_tile_n[5]`` to the scan input of
-  ``g_relay[3].g_station[1].u_station/skid_data[7]``, and 4.8 ps in the tile,
+* Hold at FF keeps 4.1 ps at the stripe, on a path from
+  ``u_fanout/g_pair[1].g_stage[0].source_select[1]`` to
+  ``u_fanout/g_pair[1].local_select[1]``, and 4.8 ps in the tile,
   on a scan hop from ``u_crossbar/word_p1[32]`` to ``u_crossbar/word_p2[35]``.
