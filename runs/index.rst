@@ -490,6 +490,16 @@ DRC is the detailed router's marker count at the end of its run.
      - -
      - -
      - -
+   * - `041_clean_signoff <041_clean_signoff.rst>`__, make signoff of 6948a22 from a clean checkout (release 1.0.2)
+     - 6948a22
+     - tile and stripe
+     - ``SIGNOFF PASS`` at both levels, own checks and hand-off views; release runs pass; databases those of run 038 byte for byte
+     - tile +5.6, stripe +76.1
+     - 0.0
+     - tile +4.8 FF, stripe +4.1 FF
+     - 0
+     - 0 (tile, stripe)
+     - tile 11,512.8 um2, stripe 132,048.6 um2
 
 The checks that the project writes were each seen to fail on a bad input, as
 `005_own_checks <005_own_checks.rst>`__ records, and the readback of the

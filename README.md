@@ -12,7 +12,8 @@ downstream link.
 
 ![routed stripe](runs/stripe_routed_039.png)
 
-The stripe (984.0 x 134.2 um, run 039) after detailed routing, north at the
+The stripe (984.0 x 134.2 um, run 039, whose databases run 041 rebuilt byte
+for byte) after detailed routing, north at the
 top, signal and clock wires only: the eight tiles in a row, the pixel band
 along the north edge, the spine below the tiles and the spine head at the
 east end. Its global routing congestion is in
@@ -22,22 +23,22 @@ is that of release 1.0.1, pictured in
 
 ## Current sources
 
-The sources at commit 7fe1a77 are signed off. `make signoff` ran from a
-clean checkout of 50d4796 (run [038](runs/038_assertions_signoff.rst)), whose
-stripe sign-off failed only in the gate-level runs, on a fault of the new
-bench at power-up. After the bench fix, `make signoff` ran again in the same
-checkout at 7fe1a77 (run 039, same record). No stage input had changed, so
-the databases were reused and the sign-off runs, own checks and hand-off
-views ran again. Run 039 ended
+Release 1.0.2 is commit 6948a22, and the sources on main are those of that
+commit (later commits change documents and run records only). `make signoff`
+ran from a clean checkout of 6948a22 (run
+[041](runs/041_clean_signoff.rst), 3 h 5 min on 15 cores beside a CI run and
+the tile's release run) and ended
 
     SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS stripe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with every own check and `make handoff` passing.
-[runs/signoff.csv](runs/signoff.csv) is run 039's record, and the table of
-targets below gives run 039's figures. [signoff/pending](signoff/pending)
-is empty. No release has been cut from these sources, and the integration
-notes still give the figures of release 1.0.1's views.
+with every own check and `make handoff` passing. `signoff run --release` on
+run 041's build ended `SIGNOFF PASS tile: 28 passed` and `SIGNOFF PASS
+stripe: 30 passed`. Run 041 built the databases of run
+[038](runs/038_assertions_signoff.rst) byte for byte, and wrote
+[runs/signoff.csv](runs/signoff.csv) with the same content as run 039. The
+table of targets below gives run 041's figures, the integration notes give
+run 041's views, and [signoff/pending](signoff/pending) is empty.
 
 The changes since release 1.0.1:
 
@@ -60,6 +61,14 @@ The changes since release 1.0.1:
   after each pin change. The specification states the released floorplan,
   clocking and power grid, blanking under sustained overload, and the
   assertions' behaviour in test modes.
+* The interface describes the configuration decoder's rule as the RTL
+  builds it (hunting again from the word after a failed packet's check
+  word), and the specification marks release 1.1's re-reading as deferred.
+* The stripe bench's output slot fill counts four slots at every link edge
+  with `olink_ready` high, so an idle link lowers it. Under overload with
+  markers 256 cycles apart it reads 67.6% (run
+  [040](runs/040_overload_fill.rst)). The sustained run reads 99.83% as
+  before.
 
 What stays open or thin:
 
@@ -88,30 +97,30 @@ What stays open or thin:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.6 ps, stripe +76.1 ps (extracted, 5% OCV) | [039](runs/038_assertions_signoff.rst) |
-| link_clk at SS | 1.6 ns | met (stripe setup over both clocks +76.1 ps) | [039](runs/038_assertions_signoff.rst) |
-| hold at FF and SS | 8 ps uncertainty | tile +4.8 ps FF, +19.0 ps SS; stripe +4.1 ps FF, +37.0 ps SS | [039](runs/038_assertions_signoff.rst) |
-| flat timing across the hierarchy | no negative slack | setup +5.6 ps SS, hold +4.1 ps FF, both modes (`make own-flat-timing`) | [039](runs/038_assertions_signoff.rst) |
-| scan shift | 10 ns, 8 and 9 chains | 8 of 8 tile chains, 9 of 9 stripe chains (longest 7,351) (`make own-scan`) | [039](runs/038_assertions_signoff.rst) |
-| no unknown control output after reset | four-state simulation | tile 3 of 3, stripe 5 of 5 outputs (`make own-xcheck`) | [039](runs/038_assertions_signoff.rst) |
-| tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload`, run 039 |
-| stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload`, run 039 |
-| output slot fill | at least 98% with peak-load frames 1,000 cycles apart | 99.83% | stripe bench, `test=workload`, run 039 |
+| core_clk at SS | 1.0 ns, WNS >= 0 | tile +5.6 ps, stripe +76.1 ps (extracted, 5% OCV) | [041](runs/041_clean_signoff.rst) |
+| link_clk at SS | 1.6 ns | met (stripe setup over both clocks +76.1 ps) | [041](runs/041_clean_signoff.rst) |
+| hold at FF and SS | 8 ps uncertainty | tile +4.8 ps FF, +19.0 ps SS; stripe +4.1 ps FF, +37.0 ps SS | [041](runs/041_clean_signoff.rst) |
+| flat timing across the hierarchy | no negative slack | setup +5.6 ps SS, hold +4.1 ps FF, both modes (`make own-flat-timing`) | [041](runs/041_clean_signoff.rst) |
+| scan shift | 10 ns, 8 and 9 chains | 8 of 8 tile chains, 9 of 9 stripe chains (longest 7,351) (`make own-scan`) | [041](runs/041_clean_signoff.rst) |
+| no unknown control output after reset | four-state simulation | tile 3 of 3, stripe 5 of 5 outputs (`make own-xcheck`) | [041](runs/041_clean_signoff.rst) |
+| tile rebinding | at most 40 cycles | 36 | tile bench, `test=workload`, run 041 |
+| stripe rebinding | at most 48 cycles | 42 | stripe bench, `test=workload`, run 041 |
+| output slot fill | at least 98% with peak-load frames 1,000 cycles apart | 99.83% | stripe bench, `test=workload`, run 041 |
 | capture latency | fixed at 5 cycles | 5 (bench checks every stamp) | tile and stripe benches |
-| tile instances | about 26,000 | 40,035 cells after synthesis, 42,958 placed functional cells, at LANES = 12 | [039](runs/038_assertions_signoff.rst) |
-| stripe instances at top | about 10,000 | 14,162 cells after synthesis, 29,858 placed functional cells (8,192 of them the pixel band's buffers) | [039](runs/038_assertions_signoff.rst) |
-| placed instances | about 218,000 | 373,522 functional cells, tiles included; the plan corrects its size to about 380,000, because the pixel index travels with every crossbar sample, the QN-only scan flip-flops need about 5,000 inverters a tile, and every pixel input takes band buffers for hold | [039](runs/038_assertions_signoff.rst) |
-| tile utilisation | 52% starting | 51.88% floorplan (5,734.8 um2 of cells with scan), 56.74% final | [039](runs/038_assertions_signoff.rst) |
-| tile outline | near-square, at most 11,800 um2 | 107.136 x 107.460 um, height over width 1.003, 11,512.8 um2 | [039](runs/038_assertions_signoff.rst) |
-| channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (`make own-channels`) | [039](runs/038_assertions_signoff.rst) |
-| stripe die | at most 138,000 um2 | 984.042 x 134.190 um, 132,048.6 um2 | [039](runs/038_assertions_signoff.rst) |
-| SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | [039](runs/038_assertions_signoff.rst) |
-| routing | clean | 0 router markers, routing, drc and lvs checks passed at both levels | [039](runs/038_assertions_signoff.rst) |
-| port registers from the mean clock arrival | 5% of the period | tile 35.9 ps (of 50), stripe 4.4 ps (core, of 50) and 9.0 ps (link, of 80) at SS | [039](runs/038_assertions_signoff.rst) |
-| static IR drop | 3% at 1.25x peak, levels added | tile 0.448% and 0.431% (of 0.6%), stripe 1.719% and 1.709% (of 1.8%) at 1.0x; sum at 1.25x 2.71% (VDD) and 2.68% (VSS) | [039](runs/038_assertions_signoff.rst) |
-| power | - | tile 18.79 mW, stripe 162.19 mW at TT on `test=workload` | [039](runs/038_assertions_signoff.rst) |
-| mutants | 85% all, 70% control | tile 30 of 30 and 19 of 20, stripe 28 of 30 and 17 of 20 (16 of 20 by the own bench alone); run 017 argues that the survivors change no output that the specification defines | [039](runs/038_assertions_signoff.rst), [017](runs/017_mutant_survivors.rst) |
-| coverage | 90% of lines and branches | tile 100% and 99.2% (98.5% of branches by the own bench alone), stripe 98.5% and 98.3% | [039](runs/038_assertions_signoff.rst) |
+| tile instances | about 26,000 | 40,035 cells after synthesis, 42,958 placed functional cells, at LANES = 12 | [041](runs/041_clean_signoff.rst) |
+| stripe instances at top | about 10,000 | 14,162 cells after synthesis, 29,858 placed functional cells (8,192 of them the pixel band's buffers) | [041](runs/041_clean_signoff.rst) |
+| placed instances | about 218,000 | 373,522 functional cells, tiles included; the plan corrects its size to about 380,000, because the pixel index travels with every crossbar sample, the QN-only scan flip-flops need about 5,000 inverters a tile, and every pixel input takes band buffers for hold | [041](runs/041_clean_signoff.rst) |
+| tile utilisation | 52% starting | 51.88% floorplan (5,734.8 um2 of cells with scan), 56.74% final | [041](runs/041_clean_signoff.rst) |
+| tile outline | near-square, at most 11,800 um2 | 107.136 x 107.460 um, height over width 1.003, 11,512.8 um2 | [041](runs/041_clean_signoff.rst) |
+| channels between tiles | at most 12 um | 10.368 um, pitch 117.504 um (`make own-channels`) | [041](runs/041_clean_signoff.rst) |
+| stripe die | at most 138,000 um2 | 984.042 x 134.190 um, 132,048.6 um2 | [041](runs/041_clean_signoff.rst) |
+| SLVT share | at most 25% | 0% at both levels (only LVT and RVT are loaded) | [041](runs/041_clean_signoff.rst) |
+| routing | clean | 0 router markers, routing, drc and lvs checks passed at both levels | [041](runs/041_clean_signoff.rst) |
+| port registers from the mean clock arrival | 5% of the period | tile 35.9 ps (of 50), stripe 4.4 ps (core, of 50) and 9.0 ps (link, of 80) at SS | [041](runs/041_clean_signoff.rst) |
+| static IR drop | 3% at 1.25x peak, levels added | tile 0.448% and 0.431% (of 0.6%), stripe 1.719% and 1.709% (of 1.8%) at 1.0x; sum at 1.25x 2.71% (VDD) and 2.68% (VSS) | [041](runs/041_clean_signoff.rst) |
+| power | - | tile 18.79 mW, stripe 162.19 mW at TT on `test=workload` | [041](runs/041_clean_signoff.rst) |
+| mutants | 85% all, 70% control | tile 30 of 30 and 19 of 20, stripe 28 of 30 and 17 of 20 (16 of 20 by the own bench alone); run 017 argues that the survivors change no output that the specification defines | [041](runs/041_clean_signoff.rst), [017](runs/017_mutant_survivors.rst) |
+| coverage | 90% of lines and branches | tile 100% and 99.2% (98.5% of branches by the own bench alone), stripe 98.5% and 98.3% | [041](runs/041_clean_signoff.rst) |
 
 `LANES` is 12, the nearest of the accepted 12 to 20 to the planned size.
 
